@@ -1,0 +1,128 @@
+kapok_trig design review
+========================
+
+The design was reviewed before implementation by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and its fix is part of the specification. Bench runs
+are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/kapok_trig.toml --only GROUP``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With bank = phase[5:3] XOR amplitude[7:5], lanes 4 samples apart share phase[3] and eye levels near 0x50
+       and 0xD0 share amplitude[5], so only four banks are used at 8 Gb/s and about 53% of updates drop
+     - high
+     - ``r = (amp[7:4] - thr[7:4] + 8) mod 16``, bank ``{phase[5:4], r[3]}``, row ``{phase[3:0], r[2:0]}``, so
+       only same-level lanes i and i + 4 meet
+     - ``+test=workload`` (drop fraction at levels 0x50 and 0xD0 against the model), ``+test=histogram`` (bins
+       plus drops equal the sample total)
+   * - O2
+     - A hit leaves the mask test about 4 cycles after the FIFO but its word reaches frame tracking after 7, and the
+       header is decoded about 17 cycles after the frame's first word, so early hits took the previous frame's
+       count and fields
+     - high
+     - mask result delayed to meet frame tracking for the same word, first hit of a frame held until its header
+       is decoded
+     - ``+test=mask_events``, with hits in the first word of a frame
+   * - O3
+     - With the whole histogram gated while stopped, writes in flight, the dump, the clear sweep and the snapshot
+       acknowledge never run and the stream hangs. A gated readout misses the first event pointer change
+     - high
+     - only datapath update stages are gated. Control, counters, dump, clear, handshakes, synchronizers and
+       wake-up flags run on the free clock
+     - ``+test=stop_clear_dump``, ``+test=mask_events`` (readout from idle)
+   * - O4
+     - Comparing at header byte 7 makes a field in bytes 0 and 1 wait 60 more bits, about 19.5 cycles at 8 Gb/s
+       and more at lower rates, past the 16-cycle bound
+     - medium
+     - patterns compared byte by byte, match at the last byte with a non-zero mask
+     - ``+test=latency``, fields ending at bytes 0 and 7 at 1 Gb/s and ``N_INTERP`` Gb/s
+   * - O5
+     - Threshold 128, band 8, samples 70, 132, 190: the state changed at 190, so the pair (132, 190) gave a
+       negative fraction and a late crossing
+     - medium
+     - hysteresis only qualifies the edge, and the interpolator gets the pair that straddles the threshold
+     - ``+test=crossings``, positions to 1/64 against the model
+   * - L1
+     - Gates shut from power-up keep gated flops from seeing their synchronous reset, so the event write pointer,
+       counts and readout state keep power-up values
+     - high
+     - each gate's enable is forced while its domain's reset is asserted, and the minimum reset length counts the
+       gate's latch
+     - ``make xprop-sim``, ``--only gatesim`` (netlists from random starts)
+   * - L2
+     - Stop with updates in flight left counted samples out of their bins, and a frozen bank stage wrote an old
+       value over a later clear
+     - high
+     - stop acts at lane select, and the update enable is held for three cycles after stop
+     - ``make model`` (bank pipeline, stop with the pipeline full), ``+test=stop_clear_dump``
+   * - L3
+     - core_rst_n during a dump dropped axis_tvalid mid-packet without axis_tlast. A clear written during core
+       reset was answered OKAY and lost. An acq_arm just after core_rst_n was lost
+     - high
+     - stream output stage reset only by rd_rst_n, far-side reset closes the packet with an aborted trailer,
+       awready and arready low while cfg or core is in reset, acq_ready low while either end is in reset
+     - ``+test=resets``
+   * - L4
+     - With a 1.0 ns bound on the FIFO write pointer, the read of an entry could come 4.0 ns after its write, on
+       the edge that rewrites it
+     - medium
+     - 0.5 ns pointer bound with the pointer flops and first stages placed together, so the read comes by 3.5 ns
+     - ``--only timing``, ``+test=phase_sweep``
+   * - L5
+     - With scan_en held at 1 the ICG passes no clock edge in analysis, so the flow leaves every gated register
+       untimed in shift and never repairs its hold
+     - medium
+     - flow shift constraints hold scan_mode at 1 and leave scan_en free, exceptions name registers, sign-off
+       shift constraints set scan_en to 1
+     - ``--only timing`` (shift hold at SS, TT and FF), ``make scan-sim``
+   * - B1
+     - Two Gray pointer bits launched on successive core edges, each within a 1.0 ns bound with 80 ps skew, can
+       reach rd_clk out of order, so the readout fetched a row not yet written
+     - medium
+     - 0.5 ns for launches on smp_clk or core_clk, 1.0 ns only for rd_clk launches
+     - ``--only crossings,constrained,exceptions``
+   * - B2
+     - Sizing from plain flops and then swapping 12,000 for scan flops adds about 875 um2, so utilization is 58%,
+       not 53%
+     - medium
+     - the 53% counts every flop at its scan twin's area, and utilization is measured on the placed, swapped
+       design
+     - ``make check-floorplan``
+   * - B3
+     - About 720 macro inputs need 50 ps of hold, and with macro clocks 80 ps behind their launching flops hold
+       buffers reach about 9.2% of cell area, over the 8% limit
+     - medium
+     - macro clocks on the leaf of their channel flops, arriving 0 to 20 ps before them, and HB1xp67 to HB4xp67
+       kept for hold repair
+     - ``make hold-classes``, ``make clock-figures`` (macro clock arrivals)
+   * - C1
+     - Chains stitched by location mix the falling-edge capture flops with rising-edge FIFO flops of smp_clk. A
+       rising flop, then a falling one, then a rising one in one chain lose a bit each
+     - high
+     - all falling-edge flops first in each chain
+     - ``make scan-sim``, which checks that each chain's delay in cycles equals its flop count
+   * - C2
+     - A threshold change between stop and dump shifted the dump's amplitude axis by 16 codes
+     - high
+     - threshold[7:4] latched when a clear starts and used for updates and the dump, dump in phase-amplitude
+       order
+     - ``+test=threshold_dump``
+   * - C3
+     - An arm or clear accepted during a dump had no defined outcome
+     - medium
+     - remembered and started when the dump or sweep ends, with no sample counted before then
+     - ``+test=ordering``, ``make model`` (arm, stop, clear, dump and snapshot handshake)
+   * - C4
+     - The rd and cfg synchronizers see core_rst_n later than core's own, so commands were accepted after core
+       logic had entered reset
+     - high
+     - core's internal reset asserts 8 core cycles after its synchronizer
+     - ``+test=resets``
