@@ -212,7 +212,7 @@ module csr_axil #(
       nco_freq <= 16'h4000;
       nco_phase <= 16'h0000;
       kp <= 4'h6;
-      ki <= 4'hB;
+      ki <= 4'hF;
       mask_centre <= 8'd0;
       mask_half_height <= 8'd0;
       mask_half_width <= 6'd0;
