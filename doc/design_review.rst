@@ -30,14 +30,14 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - high
      - mask result delayed to meet frame tracking for the same word, first hit of a frame held until its header
        is decoded
-     - ``+test=mask_events``, with hits in the first word of a frame
+     - ``+test=mask``, with hits in the first word of a frame
    * - O3
      - With the whole histogram gated while stopped, writes in flight, the dump, the clear sweep and the snapshot
        acknowledge never run and the stream hangs. A gated readout misses the first event pointer change
      - high
      - only datapath update stages are gated. Control, counters, dump, clear, handshakes, synchronizers and
        wake-up flags run on the free clock
-     - ``+test=stop_clear_dump``, ``+test=mask_events`` (readout from idle)
+     - ``+test=stop_full``, ``+test=mask`` (readout from idle)
    * - O4
      - Comparing at header byte 7 makes a field in bytes 0 and 1 wait 60 more bits, about 19.5 cycles at 8 Gb/s
        and more at lower rates, past the 16-cycle bound
@@ -49,7 +49,7 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
        negative fraction and a late crossing
      - medium
      - hysteresis only qualifies the edge, and the interpolator gets the pair that straddles the threshold
-     - ``+test=crossings``, positions to 1/64 against the model
+     - ``+test=crossing``, positions to 1/64 against the model
    * - L1
      - Gates shut from power-up keep gated flops from seeing their synchronous reset, so the event write pointer,
        counts and readout state keep power-up values
@@ -62,7 +62,7 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
        value over a later clear
      - high
      - stop acts at lane select, and the update enable is held for three cycles after stop
-     - ``make model`` (bank pipeline, stop with the pipeline full), ``+test=stop_clear_dump``
+     - ``make model`` (bank pipeline, stop with the pipeline full), ``+test=stop_full``
    * - L3
      - core_rst_n during a dump dropped axis_tvalid mid-packet without axis_tlast. A clear written during core
        reset was answered OKAY and lost. An acq_arm just after core_rst_n was lost
@@ -114,7 +114,7 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - high
      - threshold[7:4] latched when a clear starts and used for updates and the dump, dump in phase-amplitude
        order
-     - ``+test=threshold_dump``
+     - ``+test=thr_latch``
    * - C3
      - An arm or clear accepted during a dump had no defined outcome
      - medium
@@ -125,4 +125,4 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
        logic had entered reset
      - high
      - core's internal reset asserts 8 core cycles after its synchronizer
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=reset_min`` (an arm at each rd cycle of a core reset)

@@ -7,7 +7,8 @@ This document gives what is seen at each port and register, and the outcome wher
 address or resource. The function behind them is given in *kapok_trig specification*.
 
 Signals ending in ``_n`` are active low. Bit 0 is the least significant bit. A transfer on a valid and ready
-pair happens at a rising edge of its clock at which both are high. Figures are for ``N_INTERP`` = 8.
+pair happens at a rising edge of its clock at which both are high. Figures are for ``N_INTERP`` = 6, the
+``kapok_trig`` default, at which the block takes up to 6 Gb/s.
 
 Ports
 -----
@@ -225,14 +226,16 @@ Ports
 
 AxPROT is not carried. Signal inputs are driven by BUFx4_ASAP7_75t_R and outputs are loaded with 10 fF in the
 constraints. Port budgets count from the mean clock arrival at the port registers, except the sample bus, which
-is timed at the pins because its clock is forwarded with it. Functional operation holds scan_mode and scan_en at 0.
+is timed at the pins because its clock is forwarded with it. In shift mode the scan ports have 3.0 ns input and output
+delay to scan_clk, 30% of its period. Functional operation holds scan_mode and scan_en at 0.
 
 Sample bus
 ----------
 
 A word is taken at every smp_clk cycle. Words with smp_valid = 0 carry no samples. The bus has no handshake, so
-words that arrive while smp or core is in reset are discarded. The block sustains ``N_INTERP`` Gb/s of 8b/10b data,
-which the workload run checks as decoded rate per interpolator of at least 990 Mb/s.
+words that arrive while smp or core is in reset are discarded. The block sustains ``N_INTERP`` Gb/s of 8b/10b data.
+The workload run measures the decoded line rate as ten code bits for each symbol that SYMBOL_COUNT counts, over a
+window, and checks it against at least 990 Mb/s per interpolator.
 
 Trigger output
 --------------
@@ -295,7 +298,7 @@ Register map
    * - 0x004
      - CONFIG
      - RO
-     - 0x00000808
+     - 0x00000806
      - [7:0] ``N_INTERP``, [15:8] lanes (8)
    * - 0x008
      - CTRL
@@ -331,8 +334,8 @@ Register map
    * - 0x02C
      - LOOP_GAIN
      - RW
-     - 0x00000B06
-     - [3:0] KP, [11:8] KI, 15 turns the path off
+     - 0x00000F06
+     - [3:0] KP, [11:8] KI, 15 turns the path off. KI = 15 by default, so the integral path is off
    * - 0x030
      - MASK_BOX
      - RW
@@ -471,6 +474,12 @@ SAMPLE_TOTAL and DROP_COUNT and latches THRESHOLD.thr[7:4] for the bin mapping. 
 packet. nco_load loads NCO_PHASE and NCO_FREQ into the NCO before the next valid word reaches the slicer.
 NCO_PHASE and NCO_FREQ have no other effect until the next nco_load or core reset.
 
+The loop subtracts its corrections. With ``E`` the summed phase error of one word's crossings, each word gives
+``phi <= phi + 32 * freq - (E >>> KP)``, and ``E >>> KI`` is subtracted from a 24-bit frequency register whose
+upper 16 bits are ``freq`` (NCO_FREQ_NOW), so the integral path acts at 1/256 of the ``freq`` LSB. A word's
+correction first reaches the slot phases of the word 14 cycles behind it at the FIFO read register. The bench
+found the loop unstable at KI = 11, and the stable range of KI has not been measured.
+
 Readout stream
 --------------
 
@@ -507,7 +516,8 @@ started, which is after every counted sample has reached its bin. Its data words
      - [63:56] 0xFF, [55:49] 0, [48] aborted, [47:16] 0, [15:0] payload word count
 
 The payload word count is the number of records, or of dump data words, sent in the packet. It is n or 1024 in a
-complete packet. Phase is in 1/64 UI with the eye centre at 32, and amplitude is the ADC code.
+complete packet. A dump packet cut off by a core reset may end right after H0, which is then followed by a
+trailer with aborted = 1 and count 0. Phase is in 1/64 UI with the eye centre at 32, and amplitude is the ADC code.
 
 Event record
 ~~~~~~~~~~~~

@@ -9,9 +9,9 @@ amplitudes. Histogram and event records leave on a 64-bit AXI4-Stream, and the b
 AXI4-Lite.
 
 The block is one flat level in ASAP7 at 1.0 GHz, about 50,000 cells and nine SRAM macros. The top module is
-``kapok_trig`` with the parameter ``N_INTERP``, the number of crossing interpolators, which is 8 and may be set
-from 6 to 10. The maximum data rate is ``N_INTERP`` Gb/s. Ports, registers and packet formats are given in
-*kapok_trig interface*.
+``kapok_trig`` with the parameter ``N_INTERP``, the number of crossing interpolators, which is 6 (see
+`Interpolator count`_). The maximum data rate is ``N_INTERP`` Gb/s, so 6 Gb/s. Ports, registers and packet
+formats are given in *kapok_trig interface*.
 
 Clocks
 ------
@@ -95,14 +95,15 @@ Core reset delay
 ~~~~~~~~~~~~~~~~
 
 The core logic reset ``core_rst`` asserts 8 core cycles after the core synchronizer output asserts, counted by a
-3-bit counter on the free core clock, and deasserts together with it. In those 8 cycles the cfg and rd
+3-bit counter on the free core clock, and deasserts together with it. In shift mode ``core_rst`` follows the
+synchronizer output without the delay. In those 8 cycles the cfg and rd
 synchronizers of core_rst_n (at most 2 cfg cycles, 4 ns, and 2 rd cycles, 5 ns, after the port falls) have
 already lowered axil_awready, axil_arready and acq_ready, and every command accepted before that has reached core
 logic that is not yet in reset. The worst case is an acq_arm taken at the rd edge where acq_ready falls, 5 ns
 after the port edge. Its toggle crosses with a 1.0 ns bound and passes two core stages, and the arm acts at the
 core edge 9 ns after the port edge. The earliest core reset edge is 1 ns (synchronizer) plus 8 ns (delay) plus
-1 ns (first edge with ``core_rst`` high), 10 ns after the port edge. This holds only because acq_ready is driven
-from the synchronizer outputs without a further register and the core acts on the synchronized toggle without
+1 ns (first edge with ``core_rst`` high), 10 ns after the port edge. This holds only because acq_ready is
+decoded from the rd synchronizer outputs and is not registered, and the core acts on the synchronized toggle without
 a further register. A write whose data is accepted on AXI4-Lite at the last cfg edge before axil_wready falls
 (4 ns) is written at the next cfg edge and acts in core by 7 ns.
 
@@ -183,7 +184,8 @@ Modes
 
 There are two modes, ``func`` and ``shift``. In ``shift``, scan_mode = 1 selects scan_clk at the roots of all four
 functional trees, scan_en opens every clock gate and selects the scan inputs, and the reset synchronizer outputs
-follow the reset ports. Capture mode is not signed off. Functional operation holds scan_mode and scan_en at 0.
+follow the reset ports. The shift-mode port budgets in the sign-off configuration are 3.0 ns each way against
+scan_clk, 30% of its period. Capture mode is not signed off. Functional operation holds scan_mode and scan_en at 0.
 
 Pipeline
 --------
@@ -351,16 +353,28 @@ advances by ``32 * freq``. Invalid words do not advance it. The slot's 6-bit pha
 The phase detector takes each interpolator result as it arrives, about 10 cycles after its word. With
 ``phase0`` the sample-0 phase of that word (kept in a short history), the NCO phase at the crossing is
 ``phase0 + ((pos - 64) * freq) >>> 6``, and the error ``e`` is that phase read as a signed value in [-0.5, 0.5)
-UI, since transitions belong at phase 0. ``E`` is the sum of the errors of one word's crossings, and
-``prop = E >>> KP`` and ``integ = E >>> KI`` (arithmetic shifts, LOOP_GAIN). KP = 15 or KI = 15 turns that path
-off. In the cycle after a word's sum is complete, ``prop`` is added to ``phi`` and ``integ`` to ``freq``, both
-modulo 2^16, whether or not a valid word leaves in that cycle.
+UI, since transitions belong at phase 0. ``E`` is the sum of the errors of one word's crossings. Because ``e`` is
+the phase at a transition, the loop subtracts the correction, with arithmetic shifts set by LOOP_GAIN:
+
+* ``phi <= phi + 32 * freq - (E >>> KP)``, modulo 2^16,
+* ``freq_acc <= freq_acc - (E >>> KI)``, modulo 2^24.
+
+``freq_acc`` is a 24-bit register that holds ``freq`` in its upper 16 bits and 8 further fraction bits below it,
+so ``E >>> KI`` is added at 1/256 of the ``freq`` LSB. The phase moves by ``32 * freq`` per word, and an integral
+step at the ``freq`` LSB would outweigh the proportional step. KP = 15 or KI = 15 turns that path off. Both
+corrections are applied in the cycle after a word's sum is complete, whether or not a valid word leaves in that
+cycle. The loop delay is 14 cycles, from a word at W0 to the first word whose slot phases include the correction
+from that word's crossings. The reference model (``loop_delay = 14``) applies the correction from valid word n
+first to the phases of valid word n + 14, which matches the RTL for a stream in which every word is valid.
+
+LOOP_GAIN resets to KP = 6 and KI = 15, so the integral path is off by default. With the 14-cycle loop delay the
+bench found the loop unstable at KI = 11, and the stable range of KI has not been measured.
 
 CMD.nco_load sets ``phi`` to NCO_PHASE and ``freq`` to NCO_FREQ before the next valid word reaches the slicer,
 and core reset loads the same values. With both paths off the NCO is open loop and the phase of slot k of the n-th
 valid word after the load is exactly ``NCO_PHASE + (32 n + k) * NCO_FREQ`` (mod 1). NCO_FREQ_NOW reads the
 current ``freq``. The lowest rate in the test plan is 1 Gb/s (NCO_FREQ = 0x0800) and the highest is
-``N_INTERP`` Gb/s (``N_INTERP`` x 0x0800).
+``N_INTERP`` Gb/s (``N_INTERP`` x 0x0800, 0x3000 at 6 Gb/s).
 
 Slicer
 ------
@@ -773,13 +787,22 @@ The keep-out takes 0.2 W by 0.25 H, which is 5% of the core.
      - 2,480 um2
      - 20,200 um2
      - 156 x 130 um
-   * - first synthesis
-     - to be measured
-     - to be measured
-     - to be measured
-     - 2,480 um2
-     - to be measured
-     - to be measured
+   * - first synthesis, ``N_INTERP`` = 6
+     - 9,552
+     - 61,934
+     - 9,734.1 um2
+     - 2,481.2 um2
+     - 24,260 um2
+     - 170.6 x 142.2 um
+
+The synthesis area of 11,469 um2 includes the macros, so the formula gives 8,987 + 0.0729 x 9,552 = 9,684 um2
+for ``A_std``. The table uses instead the flow's own count at floorplan (``make place``, message FLW-0702), which
+takes every flop at its scan twin's area, 9,734.1 um2, and which is read from the synthesized netlist before the
+flow removes its buffers. The outline is snapped to the track and row grid at 1.2:1, which gives a core of
+171.072 x 142.020 um (24,296 um2) inside a die of 173.232 x 144.180 um, a margin of 1.08 um. The keep-out on the
+grid leaves 23,116.7 um2 of free core, so utilization at floorplan is 52.84% (FLW-0703). After placement, with
+the flow's buffer removal and repair, ``make check-floorplan`` measures 52.37% on the detail-placed database of
+the same run (9,628.7 um2 of cells, 2,481.2 um2 of macros), and 52.36% on the global placement that CI checks.
 
 The floorplan check (``make check-floorplan``) measures utilization on the placed design after the scan swap,
 together with the keep-out, pin sides, macro orientation, chains and routing layers.
@@ -871,6 +894,16 @@ and hold). Every macro timing figure below is therefore an estimate and carries 
 Derived sizes and margins
 -------------------------
 
+Interpolator count
+~~~~~~~~~~~~~~~~~~
+
+The plan started from ``N_INTERP`` = 8, with 6 to 10 allowed after trial synthesis, and the setting is the one
+whose first synthesis lies nearest 50,000 cells. A quick Yosys and ABC mapping to RVT cells at SS gives 61,901
+cells at ``N_INTERP`` = 8 and 57,253 at 6, so one interpolator step is about 2,300 cells and no setting in the
+range reaches 50,000. ``N_INTERP`` is therefore 6 (the ``kapok_trig`` default), and the highest data rate is
+6 Gb/s. The flow's own synthesis (``make place``, ``SYNTH_ARGS = -noabc``, LVT, RVT and SLVT) gives 71,495
+instances and 11,469 um2 at ``N_INTERP`` = 6, the nine macros included, with 9,552 flops.
+
 Bank path
 ~~~~~~~~~
 
@@ -948,7 +981,7 @@ Verification
 ------------
 
 The reference model produces stimulus and expected results into ``tests/cases/``. The self-checking bench
-``kapok_trig_tb`` runs with ``+test=NAME``.
+``kapok_trig_tb`` runs with ``+test=NAME``, and its runs are those below.
 
 .. list-table::
    :header-rows: 1
@@ -957,33 +990,36 @@ The reference model produces stimulus and expected results into ``tests/cases/``
    * - run
      - checks
    * - workload
-     - an 8b/10b stream at ``N_INTERP`` Gb/s with jitter, decoded rate, interpolator count and largest trigger
-       latency (``FIGURE decoded_mbps``, ``FIGURE interpolators``, ``FIGURE trigger_latency_cycles``), activity for
+     - an 8b/10b stream at ``N_INTERP`` Gb/s with jitter, decoded line rate (ten code bits for each symbol
+       that SYMBOL_COUNT counts over the window), interpolator count and largest trigger latency
+       (``FIGURE decoded_mbps``, ``FIGURE interpolators``, ``FIGURE trigger_latency_cycles``), activity for
        power, drop fraction at levels near 0x50 and 0xD0
    * - histogram
      - every bin, bins plus drops against the sample total, forwarding on back-to-back updates of one row
-   * - threshold_dump
+   * - thr_latch
      - a threshold change between stop and dump
-   * - mask_events
+   * - mask
      - mask regions and every record's frame count and fields, hits in the first word of a frame, readout from
        idle
-   * - crossings
+   * - crossing
      - crossing positions to 1/64 against the model, samples inside the band
    * - latency
      - fields ending at bytes 0 and 7 at the lowest and highest rates, latency at most 16 cycles
-   * - stop_clear_dump
+   * - stop_full
      - stop with the pipeline full, then clear and dump
    * - resets
-     - each reset alone and together, in mid-traffic, at the minimum length, from a random start state, in each
-       cycle of a transfer between clocks, and an access in the first cycle after each reset ends
+     - each reset alone and together, in mid-traffic, in each cycle of a transfer between clocks, and an access
+       in the first cycle after each reset ends
+   * - reset_min
+     - the resets at the minimum length, alone and together, from a random start state, an arm crossing at each
+       rd cycle of a core reset, and the registers' reset values, access types, byte strobes and unmapped
+       addresses
    * - ordering
      - every pair of commands in the order table of *kapok_trig interface*
    * - phase_sweep
      - smp_clk phase swept against core_clk
    * - backpressure
      - axis_tready held low during event and dump packets
-   * - registers
-     - reset values, access types, strobes, unmapped addresses, 48-bit reads
 
 Two Murphi models (``make model``) check one bank's read-modify-write pipeline cycle by cycle, and the arm, stop,
 clear, dump and snapshot handshake between core_clk and rd_clk. ``make xprop-sim`` is a four-state simulation
