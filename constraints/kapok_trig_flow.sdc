@@ -1,0 +1,33 @@
+# times in ps, capacitance in fF
+
+# functional view, exactly as signed off
+source $::env(CONSTRAINTS_DIR)/kapok_trig_func.sdc
+
+# Shift view. scan_mode and scan_en stay free, so scan_clk reaches every
+# register through the clock muxes and the open clock gates, and hold repair
+# sees the scan paths behind the gates.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+# each clock mux passes either its functional clock or scan_clk, never both
+set_clock_groups -physically_exclusive -group scan_clk -group {smp_clk core_clk cfg_clk rd_clk}
+
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 3000 [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
+set_output_delay {*}$tester -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
+
+# With scan_mode free the reset ports also reach every flop through the
+# synchronizer bypass, which only capture mode uses. Their functional paths
+# end at the first synchronizer stages, which keep the bound above.
+set bypass {}
+foreach pin [get_pins -of_objects [get_nets {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -filter "direction == input"] {
+  if { ![string match *stage1_q* [get_full_name $pin]] } {
+    lappend bypass $pin
+  }
+}
+set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -through $bypass
