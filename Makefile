@@ -27,7 +27,7 @@ cases:
 
 # protocol models, outside CI
 model:
-	$(MAKE) -C model/murphi model
+	$(MAKE) -f model/murphi/Makefile model
 
 # synthesis, floorplan, scan swap, power grid and global placement
 place: flow-place

@@ -1024,3 +1024,34 @@ The reference model produces stimulus and expected results into ``tests/cases/``
 Two Murphi models (``make model``) check one bank's read-modify-write pipeline cycle by cycle, and the arm, stop,
 clear, dump and snapshot handshake between core_clk and rd_clk. ``make xprop-sim`` is a four-state simulation
 after reset in which no control output may be unknown.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``hist_bank.m`` steps one bank on core_clk edges: lane select, arbitration, the macro that reads at edge t and
+writes the whole word at t+1 (a read at the edge that writes the same row returns old data), the registered
+compare that forwards the word being written, drops and the sample total, stop at lane select with three hold
+cycles, the clear sweep, dump reads and the deferral of arm, clear and dump. It runs at 2 lanes, 1 bank, 2 rows, 2
+bins a word and bins saturating at 1, and checks each bin against a reference count, accepted plus dropped
+against the total, that no update is in flight when a clear starts, that sweep, dump and updates never share a
+port, and that every pending command finishes within 16 cycles once stopped. It explored 212,596 states in 78 s.
+It leaves out bins of 2 or more, 4 bins a word, full size, resets in mid-operation, stop together with clear or
+dump in one cycle, ``clear_counters`` and the threshold mapping.
+
+``acq_handshake.m`` models the acq_arm toggle crossing, the snapshot request and acknowledge, the dump FIFO
+pointers (one entry), the readout's header, data and trailer beats with aborted trailers, command sequencing, both
+reset ports with their synchronizers and the 8-cycle core reset delay, with two or three core_clk edges between
+rd_clk edges. It checks that the snapshot that rd reads is the one core held, that an arm taken while acq_ready is
+high arrives exactly once, that no complete packet's header carries counts from before a later clear, that
+acq_ready is low whenever either end of the arm crossing is in reset, and that every dump completes with its packet
+closed. It explored 1,017,522 states in 164 s, with one reset event a run. It leaves out a second reset, acq_stop
+(the same circuit as acq_arm), count values, axis_tready low on data beats, event packets and FIFO depth above 1.
+
+Each model fails on a broken variant (``make -f model/murphi/Makefile model-broken``): without the forwarding
+compare a bin loses a count, and with the snapshot reloaded while requested rd reads a changing value.
+
+The models settled these rules, which the RTL has not yet been checked against by a bench case: a pending arm gives
+way to a clear or dump command that arrives in the same cycle, so the dump goes first; the core end of the dump and
+snapshot takes the synchronized core reset without the 8-cycle delay, since otherwise a trailer acknowledged as
+core_rst_n falls can be seen twice; and a core reset delay of 5 cycles is the shortest that keeps acq_ready low
+while core logic is in reset, so 8 leaves 3 cycles of margin.
