@@ -66,3 +66,10 @@ Not run: clock tree, hold at any corner, routing, DRC, IR drop. The shift mode w
    * - SLVT share
      - not measured
      - 6.8%
+
+The floorplan check was also run on a damaged copy of this database (one cell moved into the keep-out, the event
+SRAM mirrored), written by a throwaway script, and failed as it must::
+
+   FAIL 1 cells or rows in the keep-out, first _064078_
+   FAIL macros: u_event.u_ram is MX, not R0, u_event.u_ram is not just above the bank row
+   check_floorplan: 2 failed

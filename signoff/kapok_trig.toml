@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/kapok_trig/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kapok_trig/base/6_final.odb"
-gds = "build/flow/results/asap7/kapok_trig/base/6_final.gds"
+synth = "build/orfs/results/asap7/kapok_trig/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/kapok_trig/base/6_final.odb"
+gds = "build/orfs/results/asap7/kapok_trig/base/6_final.gds"
 
 [[mode]]
 name = "func"

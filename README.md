@@ -38,10 +38,25 @@ Figures come from commit `8f50746`: the bench figures from `make function`, the 
 | starting utilization | 53% | 52.22% after the scan swap and placement | P1 placement |
 
 Closed: the bench (twelve runs, all passing under `signoff run --only lock,design,bench`), the early sign-off
-run on the placed database, and the floorplan check. Open: coverage and mutants have not been run to their bars
-(mutants are not yet in CI), the crossing entries of the sign-off configuration are not written, the Murphi models'
-results are not yet in the specification, and all layout and timing sign-off checks wait for the clock tree and
-routing.
+run on the placed database, and the floorplan check, which was also seen to fail on a damaged database.
+
+Open, and known weak:
+- Coverage and mutants have not been run to their bars, and mutants are not yet in CI.
+- The `[[crossing]]` entries of the sign-off configuration are not written, and no layout or timing sign-off
+  check has run: all wait for the clock tree and routing (`signoff/pending`).
+- The Murphi models settled three rules that no bench case checks on the RTL yet: a pending arm gives way to a
+  clear or dump that arrives in the same cycle, the dump and snapshot end of the core side takes the core reset
+  without the 8-cycle delay, and the readout acknowledges a snapshot when the packet is closed (the RTL
+  acknowledges when it loads H1, an order the model did not cover).
+- The flow's SDC leaves scan_mode free, with scan_clk and the functional clocks physically exclusive behind the
+  clock muxes, where the plan held it at 1; the sign-off shift SDC still sets it.
+- The HB delay cells stay barred in synthesis and `flow/hold_cells.tcl`, which frees them for hold repair, is not
+  yet sourced, since the flow stops before the clock tree.
+- The closest placed paths are the loop's frequency multiples (+17.8 ps) and the dump FIFO to stream register
+  crossing (+19.8 ps of its 0.5 ns bound).
+- CI took 43 minutes on six threads from a clean checkout with an empty HOME (commit e5a714e, on a loaded
+  machine), most of it synthesis and global placement, against an aim of 20.
+- The integral path of the loop is off by default; its stable range of KI has not been measured.
 
 ## Layout of the repository
 
