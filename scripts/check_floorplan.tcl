@@ -1,7 +1,3 @@
-# Run from the project's root on a placed database, given by -db or PLACED_ODB:
-#   openroad -exit -db build/orfs/results/asap7/kapok_trig/base/3_place.odb scripts/check_floorplan.tcl
-# Every failure is printed, and the run exits 1 if there is one.
-
 # targets
 set utilization 53.0
 # The outline is sized from the synthesized cells at scan area and rounded up

@@ -1,4 +1,3 @@
-# usage: PLACED_ODB=... openroad -no_init -exit scripts/report_placed.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
