@@ -80,7 +80,8 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - With scan_en held at 1 the ICG passes no clock edge in analysis, so the flow leaves every gated register
        untimed in shift and never repairs its hold
      - medium
-     - flow shift constraints hold scan_mode at 1 and leave scan_en free, exceptions name registers, sign-off
+     - flow constraints leave scan_mode and scan_en free, with scan_clk and the functional clocks exclusive
+       behind the clock muxes, exceptions name registers, sign-off
        shift constraints set scan_en to 1
      - ``--only timing`` (shift hold at SS, TT and FF), ``make scan-sim``
    * - B1
