@@ -742,8 +742,9 @@ gated.
      - running, or within three cycles after stop
 
 Control state, counters, the dump, the clear sweep, the snapshot handshake, every synchronizer and every wake-up
-flag run on the free clock. The flow's shift constraints hold scan_mode at 1 and leave scan_en free, so that hold
-repair sees the scan paths behind the gates. The sign-off shift constraints set scan_en to 1.
+flag run on the free clock. The flow's constraints leave scan_mode and scan_en free, with scan_clk and the
+functional clocks physically exclusive behind the clock muxes, so that one SDC times the functional paths and hold
+repair sees the scan paths behind the gates. The sign-off shift constraints set scan_mode and scan_en to 1.
 
 Floorplan
 ---------
