@@ -9,11 +9,20 @@ FLOW_THREADS ?= 8
 RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
 
 include flow/flow.mk
+-include scripts/checks.mk scripts/sims.mk scripts/views.mk
 
-.PHONY: ci test function cases model place early check-floorplan report-placed picture clean
+.PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture clean
+.PHONY: cts route final signoff report-timing
+
+# The database that integration checks read: global placement with the
+# chains stitched. Resizing and legalization follow in the full flow.
+PLACED ?= $(RESULTS)/3_3_place_gp.odb
 
 # continuous integration: the test command of the README
-ci: function place early check-floorplan
+ci:
+	$(MAKE) -j 2 --output-sync=target function ci-flow
+
+ci-flow: early check-floorplan
 
 test: function
 
@@ -30,22 +39,47 @@ model:
 	$(MAKE) -f model/murphi/Makefile model
 
 # synthesis, floorplan, scan swap, power grid and global placement
-place: flow-place
+place: flow-gp
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early -j $(FLOW_THREADS)
 
 check-floorplan: place
-	PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit -no_splash scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED) openroad -no_init -exit -no_splash scripts/check_floorplan.tcl
 
 # timing, vt mix and cell count of the placed design
-report-placed: place
+report-placed: flow-place
 	PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit -no_splash scripts/report_placed.tcl
 
 # the README's picture of the placed design
-picture: place
+picture: flow-place
 	PLACED_ODB=$(RESULTS)/3_place.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
 	python3 scripts/layout_picture.py build/cells.txt runs/images/placed.png
+
+# clock trees, routing, fill and GDS
+cts: flow-cts
+route: flow-route
+final: flow-final
+
+# slack of a stage's database at one corner and mode
+TIMING_DB ?= $(RESULTS)/6_final.odb
+CORNER ?= SS
+MODE ?= func
+report-timing:
+	DB=$(TIMING_DB) CORNER=$(CORNER) MODE=$(MODE) $(if $(wildcard $(TIMING_DB:.odb=.spef)),SPEF=$(TIMING_DB:.odb=.spef)) \
+	  openroad -no_init -exit -no_splash -threads 4 scripts/report_timing.tcl
+
+# Sign-off: the whole build from a clean checkout to GDS, every check of the
+# sign-off command, then the project's own checks. Each part runs even when
+# an earlier one fails.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/orfs build/signoff

@@ -18,16 +18,21 @@ set_clock_groups -physically_exclusive -group scan_clk -group {smp_clk core_clk 
 set tester [at_mean_arrival scan_clk]
 set_input_delay {*}$tester -max 3000 [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
+
+# scan_mode is static: the tester sets it before any clock runs, and sign-off
+# holds it by case analysis in each mode. Timed, it would give a gating check
+# at every clock mux that no buffer can meet.
+set_false_path -from [get_ports scan_mode]
 set_output_delay {*}$tester -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
 
 # With scan_mode free the reset ports also reach every flop through the
 # synchronizer bypass, which only capture mode uses. Their functional paths
 # end at the first synchronizer stages, which keep the bound above.
-set bypass {}
-foreach pin [get_pins -of_objects [get_nets {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -filter "direction == input"] {
+set bypass_ends {}
+foreach pin [all_registers -data_pins] {
   if { ![string match *stage1_q* [get_full_name $pin]] } {
-    lappend bypass $pin
+    lappend bypass_ends $pin
   }
 }
-set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -through $bypass
+set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -to $bypass_ends

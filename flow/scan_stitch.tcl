@@ -136,21 +136,36 @@ proc chain_order { region band } {
   return [lmap entry $ordered { lindex $entry 4 }]
 }
 
-# keep each first synchronizer stage away from the chain's end
-proc away_from_end { chain } {
+# A first synchronizer stage must feed its second stage and no other data
+# pin, so no chain ends on one and no lockup latch follows one. Such a flop
+# trades places with the nearest earlier flop of its own segment.
+proc first_stage { flop } {
+  return [string match *stage1_q* [[lindex $flop 0] getName]]
+}
+
+proc clear_segment_ends { chain } {
   set last [expr { [llength $chain] - 1 }]
-  for { set index $last } { $index > 0 } { incr index -1 } {
-    if { ![string match *stage1_q* [[lindex $chain $index 0] getName]] } {
-      break
+  for { set index 0 } { $index <= $last } { incr index } {
+    set flop [lindex $chain $index]
+    set root [lindex $flop 1]
+    if { $index < $last && [lindex $chain [expr { $index + 1 }] 1] eq $root } {
+      continue
     }
-  }
-  if { $index == 0 } {
-    utl::error FLW 761 "A chain holds only first synchronizer stages."
-  }
-  if { $index != $last } {
-    set moved [lindex $chain $index]
-    set chain [lreplace $chain $index $index]
-    lappend chain $moved
+    if { ![first_stage $flop] } {
+      continue
+    }
+    set other [expr { $index - 1 }]
+    while { $other >= 0 && [lindex $chain $other 1] eq $root && [lindex $chain $other 2] == [lindex $flop 2] \
+      && [first_stage [lindex $chain $other]] } {
+      incr other -1
+    }
+    if { $other < 0 || [lindex $chain $other 1] ne $root || [lindex $chain $other 2] != [lindex $flop 2] } {
+      utl::warn FLW 761 "Segment of [lindex $flop 1] ends on first stage [[lindex $flop 0] getName]."
+      continue
+    }
+    set partner [lindex $chain $other]
+    set chain [lreplace $chain $other $other $flop]
+    set chain [lreplace $chain $index $index $partner]
   }
   return $chain
 }
@@ -158,7 +173,7 @@ proc away_from_end { chain } {
 set lockups 0
 set chain 0
 foreach region $regions {
-  set order [away_from_end [chain_order $region $band]]
+  set order [clear_segment_ends [chain_order $region $band]]
   set previous_net [port_net "scan_in\[$chain\]"]
   set previous_root ""
   set previous_clock ""

@@ -1,6 +1,8 @@
 include = "signoff/kapok_trig.limits.toml"
 design = "design.json"
 patience = 4
+# cfg_clk is core_clk divided by two outside the block, with rising edges aligned
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/orfs/results/asap7/kapok_trig/base/1_2_yosys.v"
@@ -52,3 +54,45 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Feed points on the M9 straps, one per rail in each 43.2 by 40 um cell of
+# the die, as the chip's bump grid would give them.
+[power]
+sources.VDD = [
+  ["M9", 29.808, 20.0], ["M9", 73.008, 20.0], ["M9", 116.208, 20.0], ["M9", 159.408, 20.0],
+  ["M9", 29.808, 60.0], ["M9", 73.008, 60.0], ["M9", 116.208, 60.0], ["M9", 159.408, 60.0],
+  ["M9", 29.808, 100.0], ["M9", 73.008, 100.0], ["M9", 116.208, 100.0], ["M9", 159.408, 100.0],
+  ["M9", 29.808, 140.0], ["M9", 73.008, 140.0], ["M9", 116.208, 140.0], ["M9", 159.408, 140.0],
+]
+sources.VSS = [
+  ["M9", 26.208, 20.0], ["M9", 69.408, 20.0], ["M9", 112.608, 20.0], ["M9", 155.808, 20.0],
+  ["M9", 26.208, 60.0], ["M9", 69.408, 60.0], ["M9", 112.608, 60.0], ["M9", 155.808, 60.0],
+  ["M9", 26.208, 100.0], ["M9", 69.408, 100.0], ["M9", 112.608, 100.0], ["M9", 155.808, 100.0],
+  ["M9", 26.208, 140.0], ["M9", 69.408, 140.0], ["M9", 112.608, 140.0], ["M9", 155.808, 140.0],
+]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.wr_ptr_gray", "u_recorder.wr_ptr_gray", "u_dump_fifo.wr_gray_q", "u_readout.rd_ptr_gray",
+  "u_readout.rd_ptr_q[6]", "u_dump_fifo.rd_gray_q", "u_acq.arm_toggle_q", "u_acq.stop_toggle_q",
+  "u_hist.snap_req_toggle", "u_readout.snap_ack_toggle", "u_csr.event_en"]
+reason = "Gray pointers of the sample FIFO, event memory and dump FIFO, the arm and stop toggles, the snapshot request and acknowledge toggles and the event enable bit, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.entry"]
+to = ["u_meso_fifo.word_data", "u_meso_fifo.word_valid"]
+reason = "sample FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dump_fifo.entry_q", "u_hist.snap_drops", "u_hist.snap_total"]
+to = ["u_readout.axis_tdata"]
+reason = "dump FIFO entries behind the synchronized write pointer, and the drop count and sample total held while the snapshot request is in flight"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["smp_rst_n", "core_rst_n", "cfg_rst_n", "rd_rst_n"]
+reason = "each reset port enters a two-stage synchronizer in every domain that it resets"
