@@ -78,6 +78,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-sim-netlist || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

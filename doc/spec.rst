@@ -94,9 +94,9 @@ that touches it, so both ends of each FIFO and handshake restart together.
 Core reset delay
 ~~~~~~~~~~~~~~~~
 
-The core logic reset ``core_rst`` asserts 8 core cycles after the core synchronizer output asserts, counted by a
-3-bit counter on the free core clock, and deasserts together with it. In shift mode ``core_rst`` follows the
-synchronizer output without the delay. In those 8 cycles the cfg and rd
+The core logic reset ``core_rst`` asserts 8 core cycles after the core synchronizer output asserts, counted by an
+8-stage shift register on the free core clock that needs no reset of its own, and deasserts together with it. In
+shift mode ``core_rst`` follows the synchronizer output without the delay. In those 8 cycles the cfg and rd
 synchronizers of core_rst_n (at most 2 cfg cycles, 4 ns, and 2 rd cycles, 5 ns, after the port falls) have
 already lowered axil_awready, axil_arready and acq_ready, and every command accepted before that has reached core
 logic that is not yet in reset. The worst case is an acq_arm taken at the rd edge where acq_ready falls, 5 ns

@@ -307,10 +307,22 @@ module eye_histogram (
   assign sample_total = {word_count_q, 3'b000};
 
   // banks
+  // Each bank's update stages take a gate of their own with the shared
+  // enable. One gate across the whole bank row made the deepest subtree of
+  // core_clk and set its insertion delay.
   for (genvar b = 0; b < 8; b++) begin : bank
+    logic bank_update_clk;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (update_enable),
+      .test_enable (scan_en),
+      .gclk        (bank_update_clk)
+    );
+
     hist_bank u_bank (
       .clk        (clk),
-      .update_clk (update_clk),
+      .update_clk (bank_update_clk),
       .rst        (rst),
       .upd_valid  (upd_valid_q[b]),
       .upd_row    (upd_row_q[b]),

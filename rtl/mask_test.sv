@@ -25,12 +25,22 @@ module mask_test #(
 );
 
   logic gclk;
+  logic front_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (mask_en | rst),
     .test_enable (scan_en),
     .gclk        (gclk)
+  );
+
+  // The first stage, half the gated flops, has a gate of its own, which
+  // keeps each gated subtree of core_clk shallow.
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (mask_en | rst),
+    .test_enable (scan_en),
+    .gclk        (front_clk)
   );
 
   // valid bits run on the free clock and drop when the test is disabled
@@ -77,7 +87,7 @@ module mask_test #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge front_clk) begin
     for (int k = 0; k < 32; k++) begin
       distance_y_q[k] <= distance_y[k];
       room_q[k]       <= room[k][5:0];

@@ -25,8 +25,7 @@ module reset_ctrl (
 );
 
   logic       core_rst_sync;
-  logic [2:0] delay_q;
-  logic       delay_done_q;
+  logic [7:0] delay_q;
 
   // smp domain
   reset_sync u_smp_rst_sync (
@@ -67,20 +66,14 @@ module reset_ctrl (
 
   // The core logic enters reset 8 cycles after the synchronizer asserts, so
   // that a command taken by cfg or rd before they saw core_rst_n still lands.
-  // Deassertion is not delayed.
+  // Deassertion is not delayed. A shift register rather than a counter needs
+  // no reset of its own and holds no unknown state once the synchronizer
+  // output is known.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync) begin
-      delay_q <= 3'd0;
-      delay_done_q <= 1'b0;
-    end else begin
-      if (delay_q != 3'd7) begin
-        delay_q <= delay_q + 3'd1;
-      end
-      delay_done_q <= delay_q == 3'd7;
-    end
+    delay_q <= {delay_q[6:0], core_rst_sync};
   end
 
-  assign core_rst = scan_mode ? core_rst_sync : core_rst_sync & delay_done_q;
+  assign core_rst = scan_mode ? core_rst_sync : core_rst_sync & delay_q[7];
 
   // cfg domain
   reset_sync u_cfg_rst_sync (
