@@ -885,12 +885,39 @@ Vt and margins
 Flops and clock trees use LVT, logic uses LVT and RVT, and SLVT goes only onto paths that miss without it, at most
 25% of cells. Setup is signed off at SS (0.63 V, 100 C) with a 5% derate and 30 ps uncertainty, and hold at SS,
 TT and FF with 10 ps. core_clk insertion is at most 350 ps with 80 ps skew, and smp_clk insertion at most 350 ps.
-``make clock-figures`` reports insertion, skew and clock-pin slew for each tree. Hold buffers stay under 8% of
+``make check-clocks`` reports insertion and skew for each tree. Hold buffers stay under 8% of
 standard-cell area, reported by endpoint class (domain crossing, macro pin, scan path, other) after the tree and
-at sign-off by ``make hold-classes``. The HB1xp67 to HB4xp67 delay cells are kept for hold repair.
+at sign-off by ``make check-hold-buffers``. The HB1xp67 to HB4xp67 delay cells are kept for hold repair.
 
 The kit ships only a typical Liberty view of the SRAM macros, with fixed delays (218 ps clock to data, 50 ps setup
 and hold). Every macro timing figure below is therefore an estimate and carries a 10% derate.
+
+Clock trees
+-----------
+
+Each tree is built by the flow's tree builder from the output of its root clock mux, in BUFx12 LVT buffers,
+with its wires estimated on M5 and routed on M4 and above. The tree builder gives the root nets a non-default
+rule of double spacing. The following steps of the flow's own clock-tree hooks shape the trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - reason
+   * - root muxes resized to AO21x2 LVT before the tree
+     - synthesis makes them AO21x1 RVT gates, 55 ps at SS, and each drives a whole tree
+   * - macro clock pins taken off their nets before the tree and given one BUFx12 each afterwards, driven from the
+       net one buffer above the nearest free leaf of their own clock
+     - a macro clock pin loads 25 fF, fifty flop clock pins. Left on the tree, the macros get a tree of their own that
+       arrives well ahead of their channel flops. On a leaf or a trunk net they slow every flop behind it
+   * - delay buffers at the cfg_clk root until its mean arrival matches core_clk's at SS
+     - the two are timed as one synchronous system, and the cfg_clk tree is a sixth of the size
+   * - one clock gate for each histogram bank and a second gate for the mask test's first stage, in the RTL
+     - one gate across the whole bank row made the deepest subtree of core_clk and set its insertion delay
+
+After the tree the flow reads its constraints again, so that the port budgets count from the mean arrival of
+each built tree, and repairs setup and hold at SS and FF together with the HB delay cells freed.
 
 Derived sizes and margins
 -------------------------
@@ -974,9 +1001,9 @@ The macro input pins that need hold are, per histogram bank, 7 read address, 1 r
 
 of added delay, where ``t_flop - t_macro`` is how far the macro clock arrives ahead of the launching flops'
 clock. With macro clocks 80 ps behind their flops the added buffers would reach about 9.2% of cell area. Every
-macro's clocks therefore hang on the leaf that clocks its channel flops and arrive 0 to 20 ps before them, which
-keeps ``d_hold`` at or below the macro hold plus uncertainty less clock-to-q. The hold buffer area by class is
-reported by ``make hold-classes`` and is not yet measured.
+macro's clocks therefore hang near the leaves that clock its channel flops (see Clock trees) and should arrive
+0 to 20 ps before them, which keeps ``d_hold`` at or below the macro hold plus uncertainty less clock-to-q. The
+hold buffer area by class is reported by ``make check-hold-buffers``.
 
 Verification
 ------------

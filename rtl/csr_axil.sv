@@ -302,10 +302,17 @@ module csr_axil #(
             holdoff[15:8] <= w_data_q[15:8];
           end
         end
-        ADDR_LANE_SLOT_LO, ADDR_LANE_SLOT_HI: begin
+        ADDR_LANE_SLOT_LO: begin
           for (int b = 0; b < 4; b++) begin
             if (w_strb_q[b]) begin
-              lane_slot[5*(4*aw_index_q[0]+b) +: 5] <= w_data_q[8*b +: 5];
+              lane_slot[5*b +: 5] <= w_data_q[8*b +: 5];
+            end
+          end
+        end
+        ADDR_LANE_SLOT_HI: begin
+          for (int b = 0; b < 4; b++) begin
+            if (w_strb_q[b]) begin
+              lane_slot[20+5*b +: 5] <= w_data_q[8*b +: 5];
             end
           end
         end

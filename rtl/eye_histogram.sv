@@ -96,7 +96,7 @@ module eye_histogram (
   assign snap_idle = snap_req_toggle == snap_ack_toggle_synced;
   assign start_clear = op_free & clear_pending;
   assign start_dump = op_free & ~clear_pending & dump_pending & snap_idle & ~dump_rst;
-  assign start_arm = op_free & ~clear_pending & ~dump_pending & arm_pending;
+  assign start_arm = op_free & ~clear_pending & ~dump_pending & arm_pending & ~clear & ~dump;
 
   always_ff @(posedge clk) begin
     if (rst) begin
