@@ -71,10 +71,10 @@ report-timing:
 
 # Sign-off: the whole build from a clean checkout to GDS, every check of the
 # sign-off command, then the project's own checks. Each part runs even when
-# an earlier one fails.
+# an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim || status=1; \

@@ -27,8 +27,10 @@ set_output_delay {*}$tester -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
 
 # With scan_mode free the reset ports also reach every flop through the
-# synchronizer bypass, which only capture mode uses. Their functional paths
-# end at the first synchronizer stages, which keep the bound above.
+# synchronizer bypass, which only capture mode uses, and through it the
+# outputs that are decoded from synchronized resets (acq_ready and the
+# AXI4-Lite ready signals). Their functional paths end at the first
+# synchronizer stages, which keep the bound above.
 set bypass_ends {}
 foreach pin [all_registers -data_pins] {
   if { ![string match *stage1_q* [get_full_name $pin]] } {
@@ -36,3 +38,4 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -to $bypass_ends
+set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -to [all_outputs]

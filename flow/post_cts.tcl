@@ -36,11 +36,12 @@ proc net_driver_xy { net } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Each macro's clock pins get a buffer of their own, driven from the net one
-# buffer above the nearest free leaf of their tree. A macro clock pin loads
-# 25 fF, fifty flops' worth, so it cannot share a leaf or a trunk net. The
-# buffer makes the macro see the edge at about the time of the flops in its
-# channel, a little before them, which is hold margin at every macro input.
+# Each macro's clock pins get a buffer of their own, driven from the net two
+# buffers above the nearest free leaf of their tree. A macro clock pin loads
+# 25 fF, fifty flops' worth, so it cannot share a leaf or a trunk net. One
+# level up, the buffer and its load made the macros 27 to 49 ps later than
+# their launching flops at SS. Two levels up they lead them slightly, which
+# is hold margin at every macro input.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set groups {}
@@ -72,7 +73,14 @@ dict for {key pins} $groups {
       set best_distance $distance
     }
   }
-  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set parent $best
+  foreach level {1 2} {
+    set driver [[$parent getFirstOutput] getInst]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
   set net [odb::dbNet_create $block "macro_clock_$count"]
