@@ -26,9 +26,9 @@ ci-flow: early check-floorplan
 
 test: function
 
-# lock, design and bench through the sign-off command
+# lock, design, bench, coverage and mutants through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FLOW_THREADS)
 
 # stimulus and expected results from the reference model
 cases:
@@ -51,10 +51,10 @@ check-floorplan: place
 report-placed: flow-place
 	PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit -no_splash scripts/report_placed.tcl
 
-# the README's picture of the placed design
-picture: flow-place
-	PLACED_ODB=$(RESULTS)/3_place.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
-	python3 scripts/layout_picture.py build/cells.txt runs/images/placed.png
+# the README's picture of the final layout
+picture: final
+	PLACED_ODB=$(RESULTS)/6_final.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
+	python3 scripts/layout_picture.py build/cells.txt runs/images/layout.png
 
 # clock trees, routing, fill and GDS
 cts: flow-cts

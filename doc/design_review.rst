@@ -101,9 +101,9 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - About 720 macro inputs need 50 ps of hold, and with macro clocks 80 ps behind their launching flops hold
        buffers reach about 9.2% of cell area, over the 8% limit
      - medium
-     - macro clocks on the leaf of their channel flops, arriving 0 to 20 ps before them, and HB1xp67 to HB4xp67
-       kept for hold repair
-     - ``make hold-classes``, ``make clock-figures`` (macro clock arrivals)
+     - each macro's clock pins on a buffer of their own near the leaves of their channel flops, arriving 0 to 20 ps
+       before them, and HB1xp67 to HB4xp67 freed for hold repair
+     - ``make check-hold-buffers``, ``make check-clocks`` (macro clock arrivals)
    * - C1
      - Chains stitched by location mix the falling-edge capture flops with rising-edge FIFO flops of smp_clk. A
        rising flop, then a falling one, then a rising one in one chain lose a bit each

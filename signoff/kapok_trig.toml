@@ -96,3 +96,28 @@ scheme = "reset"
 modes = ["func"]
 from = ["smp_rst_n", "core_rst_n", "cfg_rst_n", "rd_rst_n"]
 reason = "each reset port enters a two-stage synchronizer in every domain that it resets"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while their clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
+
+[[coverage.exclude]]
+module = "comma_align"
+text = ["if (total >= 5'd20) begin", "2'd2: rest = 9'(joined >> 20);"]
+reason = "at N_INTERP = 6 at most 9 bits wait and a word adds at most 7, so 20 bits are never present and two symbols are never taken from 20"
+
+[[coverage.exclude]]
+module = "crossing_compact"
+text = ["offset_q[7:4] <= before_2[4] ? 4'd15 : before_2[3:0];", "offset_q[11:8] <= before_3[4] ? 4'd15 : before_3[3:0];"]
+reason = "a reporting sample cannot arm, so two crossings are at least two slots apart: at most 8 in slots 0 to 15 and 12 in slots 0 to 23, never 16"

@@ -534,6 +534,29 @@ module kapok_trig_tb;
     end
   end
 
+  // hand-made words at the end of the word memory
+  localparam int OWN_BASE = WORD_LINES - 2048;
+  int own_count = 0;
+
+  task automatic own_word(input logic [255:0] data);
+    word_mem[OWN_BASE + own_count] = {16'd1, 3'd0, 1'b1, data};
+    own_count++;
+  endtask
+
+  task automatic send_own();
+    int saved_next;
+    int saved_end;
+    wait_driver();
+    saved_next = line_next;
+    saved_end = line_end;
+    line_next = OWN_BASE;
+    line_end = OWN_BASE + own_count;
+    wait_driver();
+    line_next = saved_next;
+    line_end = saved_end;
+    own_count = 0;
+  endtask
+
   function automatic bit driver_idle();
     return repeat_left == 0 && line_next >= line_end;
   endfunction
@@ -679,6 +702,30 @@ module kapok_trig_tb;
     endcase
   endtask
 
+  // dump headers against the packet's own bins
+  int dump_header_checks = 0;
+
+  task automatic check_dump_header();
+    longint sum;
+    bit saturated;
+    sum = 0;
+    saturated = 1'b0;
+    for (int w = 0; w < 1024; w++) begin
+      for (int j = 0; j < 4; j++) begin
+        sum += longint'(dump_buf[w][16 * j +: 16]);
+        if (dump_buf[w][16 * j +: 16] == 16'hFFFF) saturated = 1'b1;
+      end
+    end
+    if (saturated && sum + longint'(dump_drops) > longint'(dump_total)) begin
+      fail($sformatf("dump headers: saturated bins %0d plus drop count %0d above sample total %0d", sum, dump_drops,
+                     dump_total));
+    end
+    if (!saturated && sum + longint'(dump_drops) != longint'(dump_total)) begin
+      fail($sformatf("dump headers: bins %0d plus drop count %0d against sample total %0d", sum, dump_drops, dump_total));
+    end
+    dump_header_checks++;
+  endtask
+
   task automatic close_packet(input logic [63:0] data, input bit dump);
     bit aborted;
     aborted = data[48];
@@ -694,6 +741,9 @@ module kapok_trig_tb;
       fail($sformatf("complete dump trailer after %0d words", packet_words));
     end else if (!dump && packet_words != packet_expect) begin
       fail($sformatf("complete event trailer after %0d of %0d records", packet_words, packet_expect));
+    end
+    if (dump && !aborted) begin
+      check_dump_header();
     end
     if (dump) begin
       packets_dump++;
@@ -1236,6 +1286,508 @@ module kapok_trig_tb;
     status_check({what, ", acq_stop"}, ST_ARMED | ST_RUNNING, 0);
   endtask
 
+  // crossing reference
+
+  bit ref_level;
+  bit ref_armed;
+  int ref_prev;
+  int ref_count;
+  int ref_slot [0:31];
+  int ref_frac [0:31];
+
+  task automatic detect_reference(input logic [255:0] data, input int thr, input int band);
+    int lo;
+    int hi;
+    lo = thr - band < 0 ? 0 : thr - band;
+    hi = thr + band > 255 ? 255 : thr + band;
+    ref_count = 0;
+    for (int j = 0; j < 32; j++) begin
+      int sample;
+      int num;
+      int den;
+      bit report;
+      sample = int'(data[8 * j +: 8]);
+      report = 1'b0;
+      if (!ref_level && ref_armed && sample >= thr) begin
+        num = thr - ref_prev;
+        den = sample - ref_prev;
+        ref_level = 1'b1;
+        report = 1'b1;
+      end else if (ref_level && ref_armed && sample < thr) begin
+        num = ref_prev - thr;
+        den = ref_prev - sample;
+        ref_level = 1'b0;
+        report = 1'b1;
+      end else begin
+        if (!ref_level && sample < lo) ref_armed = 1'b1;
+        if (ref_level && sample >= hi) ref_armed = 1'b1;
+      end
+      if (report) begin
+        ref_armed = 1'b0;
+        ref_slot[ref_count] = j;
+        ref_frac[ref_count] = 64 * num / den > 63 ? 63 : 64 * num / den;
+        ref_count++;
+      end
+      ref_prev = sample;
+    end
+  endtask
+
+  // loop error at a crossing, from the phase of sample 0
+  function automatic longint phase_error(input longint phase0, input longint freq, input int slot, input int frac);
+    longint offset;
+    longint phase;
+    offset = longint'((slot - 1) * 64 + frac) * freq;
+    phase = (phase0 + (offset >>> 6)) & 64'hFFFF;
+    return phase >= 64'h8000 ? phase - 64'h10000 : phase;
+  endfunction
+
+  // samples near the band edges
+  function automatic logic [255:0] crossing_word(input int thr, input int band);
+    logic [255:0] data;
+    int value;
+    for (int j = 0; j < 32; j++) begin
+      case ($urandom_range(9))
+        0, 1, 2: value = $urandom_range(255);
+        3: value = thr - band - 1;
+        4: value = thr - band;
+        5: value = thr - 1;
+        6: value = thr;
+        7: value = thr + band - 1;
+        8: value = thr + band;
+        default: value = $urandom_range(1) == 0 ? 0 : 255;
+      endcase
+      data[8 * j +: 8] = 8'(value < 0 ? 0 : (value > 255 ? 255 : value));
+    end
+    return data;
+  endfunction
+
+  // detector to level 0, armed
+  task automatic detector_known_state();
+    reg_write(REG_LOOP_GAIN, 32'h0F0F);
+    reg_write(REG_THRESHOLD, 32'h0880);
+    own_word('0);
+    own_word('1);
+    own_word('0);
+    send_own();
+    core_cycles(40);
+    ref_level = 1'b0;
+    ref_armed = 1'b1;
+    ref_prev = 0;
+  endtask
+
+  // excess crossings and the integral path
+  task automatic crossing_block(input int thr, input int band, input logic [15:0] freq, input logic [15:0] phase,
+                                input int words, input bit loop);
+    logic [31:0] excess_before;
+    logic [31:0] excess_after;
+    logic [31:0] freq_now;
+    logic [255:0] data;
+    longint error_sum;
+    longint want_freq;
+    int excess;
+    int crossings;
+    detector_known_state();
+    reg_write(REG_THRESHOLD, {16'h0, 8'(band), 8'(thr)});
+    reg_write(REG_NCO_FREQ, {16'h0, freq});
+    reg_write(REG_NCO_PHASE, {16'h0, phase});
+    reg_write(REG_LOOP_GAIN, loop ? 32'h000F : 32'h0F0F);
+    command(CMD_NCO_LOAD);
+    reg_read(REG_EXCESS_CROSSINGS, excess_before);
+    excess = 0;
+    crossings = 0;
+    error_sum = 0;
+    for (int w = 0; w < words; w++) begin
+      data = crossing_word(thr, band);
+      detect_reference(data, thr, band);
+      crossings += ref_count;
+      if (ref_count > n_interp) excess += ref_count - n_interp;
+      for (int c = 0; c < ref_count && c < n_interp; c++) begin
+        error_sum += phase_error(longint'(phase) + 32 * longint'(w) * longint'(freq), longint'(freq),
+                                 ref_slot[c], ref_frac[c]);
+      end
+      own_word(data);
+    end
+    // repeats of the last sample cross nothing
+    for (int w = 0; w < 20; w++) begin
+      own_word({32{data[255:248]}});
+    end
+    send_own();
+    core_cycles(40);
+    reg_read(REG_EXCESS_CROSSINGS, excess_after);
+    expect_equal($sformatf("EXCESS_CROSSINGS increase, threshold 0x%02h band 0x%02h, %0d crossings in %0d words",
+                           thr, band, crossings, words), excess_after - excess_before, 64'(excess));
+    if (loop) begin
+      want_freq = ((longint'(freq) << 8) - error_sum) >>> 8;
+      reg_read(REG_NCO_FREQ_NOW, freq_now);
+      expect_equal($sformatf("NCO_FREQ_NOW after %0d crossings at NCO_FREQ 0x%04h, NCO_PHASE 0x%04h, threshold 0x%02h",
+                             crossings, freq, phase, thr), freq_now, 64'(want_freq & 64'hFFFF));
+    end
+  endtask
+
+  task automatic run_crossing_blocks();
+    reg_write(REG_CTRL, 32'h0);
+    // clipped bands, no band, random levels
+    crossing_block(8'h18, 8'h20, 16'h4000, 16'h0, 16, 1'b0);
+    crossing_block(8'hE8, 8'h20, 16'h4000, 16'h0, 16, 1'b0);
+    crossing_block(8'h80, 8'h00, 16'h4000, 16'h0, 16, 1'b0);
+    for (int b = 0; b < 6; b++) begin
+      crossing_block($urandom_range(16, 240), $urandom_range(0, 64), 16'h4000, 16'h0, 24, 1'b0);
+    end
+    // rates at which 16 samples are not whole UI
+    for (int b = 0; b < 12; b++) begin
+      crossing_block($urandom_range(48, 208), $urandom_range(0, 24), 16'($urandom_range(16'h0800, 16'h3000)),
+                     16'($urandom_range(16'hFFFF)), 1, 1'b1);
+    end
+    for (int b = 0; b < 4; b++) begin
+      crossing_block($urandom_range(48, 208), $urandom_range(0, 24), 16'($urandom_range(16'h0800, 16'h3000)),
+                     16'($urandom_range(16'hFFFF)), 6, 1'b1);
+    end
+  endtask
+
+  // histogram reference, open-loop NCO
+
+  logic [15:0] ref_bins [0:4095];
+  longint ref_drops;
+
+  task automatic histogram_block(input logic [7:0] thr, input logic [15:0] freq, input logic [15:0] phase,
+                                 input logic [31:0] slots_lo, input logic [31:0] slots_hi, input int words);
+    logic [255:0] data;
+    logic [4:0] slot [0:7];
+    logic [7:0] bank_taken;
+    bit ok;
+    int mismatches;
+    for (int b = 0; b < 4096; b++) begin
+      ref_bins[b] = 16'h0;
+    end
+    ref_drops = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      slot[lane] = slots_lo[8 * lane +: 5];
+      slot[lane + 4] = slots_hi[8 * lane +: 5];
+    end
+    wait_driver();
+    reg_write(REG_LOOP_GAIN, 32'h0F0F);
+    reg_write(REG_THRESHOLD, {16'h0, 8'h08, thr});
+    reg_write(REG_NCO_FREQ, {16'h0, freq});
+    reg_write(REG_NCO_PHASE, {16'h0, phase});
+    reg_write(REG_LANE_SLOT_LO, slots_lo);
+    reg_write(REG_LANE_SLOT_HI, slots_hi);
+    command(CMD_NCO_LOAD);
+    command(CMD_CLEAR);
+    core_cycles(300);
+    command(CMD_ARM);
+    core_cycles(20);
+    for (int w = 0; w < words; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        data[32 * j +: 32] = $urandom();
+      end
+      bank_taken = 8'h0;
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [7:0] amp;
+        logic [15:0] slot_phase;
+        logic [3:0] level;
+        logic [2:0] bank;
+        int bin;
+        amp = data[8 * slot[lane] +: 8];
+        slot_phase = phase + 16'((32 * w + int'(slot[lane])) * int'(freq));
+        level = amp[7:4] - thr[7:4] + 4'd8;
+        bank = {slot_phase[15:14], level[3]};
+        bin = int'({slot_phase[15:10], amp[7:2]});
+        if (bank_taken[bank]) begin
+          ref_drops++;
+        end else begin
+          bank_taken[bank] = 1'b1;
+          if (ref_bins[bin] != 16'hFFFF) ref_bins[bin] = ref_bins[bin] + 16'h1;
+        end
+      end
+      own_word(data);
+    end
+    send_own();
+    core_cycles(60);
+    command(CMD_STOP);
+    core_cycles(20);
+    run_dump(ok);
+    if (!ok) return;
+    expect_equal("histogram block: dump H0", dump_total, 48'(8 * words));
+    expect_equal("histogram block: dump H1", dump_drops, 48'(ref_drops));
+    mismatches = 0;
+    for (int w = 0; w < 1024; w++) begin
+      logic [63:0] want;
+      want = {ref_bins[4 * w + 3], ref_bins[4 * w + 2], ref_bins[4 * w + 1], ref_bins[4 * w]};
+      if (dump_buf[w] !== want) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("histogram block, NCO_FREQ 0x%04h: dump word %0d got 0x%016h, expected 0x%016h", freq, w,
+                         dump_buf[w], want));
+        end
+      end
+    end
+    if (mismatches > 4) fail($sformatf("histogram block: %0d words differ", mismatches));
+    $display("histogram block, NCO_FREQ 0x%04h: %0d words, %0d drops", freq, words, ref_drops);
+  endtask
+
+  task automatic run_histogram_blocks();
+    reg_write(REG_MASK_BOX, 32'h0);
+    reg_write(REG_MASK_LIMIT, 32'h0000FF00);
+    tready_mode = 1;
+    tready_percent = 70;
+    // drifting phases, default and random lanes
+    histogram_block(8'h80, 16'h2345, 16'h1234, 32'h0F0A0500, 32'h1F1A1510, 256);
+    histogram_block(8'($urandom_range(255)), 16'($urandom_range(16'h0800, 16'h4000)), 16'($urandom()),
+                    $urandom() & 32'h1F1F1F1F, $urandom() & 32'h1F1F1F1F, 256);
+    reg_write(REG_LANE_SLOT_LO, 32'h0F0A0500);
+    reg_write(REG_LANE_SLOT_HI, 32'h1F1A1510);
+  endtask
+
+  // status during the sweep after core reset
+  task automatic status_in_reset_sweep(input string what);
+    status_check({what, ": first access after core reset"}, 32'hFFFFFFFF, ST_CLEARING);
+  endtask
+
+  // pending arm against a dump or clear as the sweep ends
+  // the command must go first, also in the cycle in which the arm would start; one that arrives after the arm
+  // has started is refused (dump) or waits for stop (clear)
+  localparam int MEET_EARLY = 1;
+  localparam int MEET_LATE = 2;
+  localparam int MEET_BAD = 3;
+
+  task automatic pending_arm_meets(input bit use_dump, input int parity, input int wait_cfg, input bit full,
+                                   output int outcome);
+    logic [31:0] status;
+    int prior;
+    string name;
+    name = use_dump ? "dump" : "clear";
+    prior = dumps_done;
+    @(posedge cfg_clk);
+    #(0.3 * core_period);
+    assert_resets(RESET_CORE);
+    #((RESET_MIN_NS + real'(parity)) * core_period);
+    release_resets(RESET_CORE);
+    command(CMD_ARM);
+    repeat (wait_cfg) @(posedge cfg_clk);
+    command(use_dump ? CMD_DUMP : CMD_CLEAR);
+    core_cycles(40);
+    reg_read(REG_STATUS, status);
+    outcome = MEET_BAD;
+    if (use_dump) begin
+      if (status[8:0] == 9'(ST_ARMED | ST_DUMPING | ST_ARM_PENDING)) outcome = MEET_EARLY;
+      if (status[8:0] == 9'(ST_ARMED | ST_RUNNING | ST_DUMP_REFUSED)) outcome = MEET_LATE;
+    end else begin
+      if (status[8:0] == 9'(ST_ARMED | ST_CLEARING | ST_ARM_PENDING)) outcome = MEET_EARLY;
+      if (status[8:0] == 9'(ST_ARMED | ST_RUNNING | ST_CLEAR_PENDING)) outcome = MEET_LATE;
+    end
+    if (outcome == MEET_BAD) begin
+      fail($sformatf("pending arm and %s, reset release +%0d ns, %0d cfg cycles: STATUS 0x%03h", name, parity, wait_cfg,
+                     status));
+    end
+    if (outcome == MEET_EARLY && full) begin
+      if (use_dump) begin
+        wait_dump(prior, 20000);
+        if (dumps_done != prior && !dump_last_aborted && (dump_total != 0 || dump_drops != 0 || dump_bin_sum() != 0)) begin
+          fail("dump ahead of a pending arm after core reset: histogram not clear");
+        end
+      end
+      core_cycles(200);
+      status_check({"pending arm after the ", name}, 32'h1FF, ST_ARMED | ST_RUNNING);
+    end
+  endtask
+
+  task automatic run_pending_arm_meets();
+    int outcome;
+    int dump_outcome [0:1][0:15];
+    int first_late;
+    bit full_done;
+    tready_mode = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      // from before the sweep end until after it
+      first_late = -1;
+      full_done = 1'b0;
+      for (int w = 0; w < 16 && first_late < 0; w++) begin
+        pending_arm_meets(1'b1, parity, 52 + w, !full_done, outcome);
+        dump_outcome[parity][w] = outcome;
+        if (outcome == MEET_EARLY) full_done = 1'b1;
+        if (outcome == MEET_LATE) first_late = w;
+        if (outcome == MEET_LATE && w == 0) fail("pending arm and dump: the first command came after the sweep");
+      end
+      if (first_late < 0) fail("pending arm and dump: no command came after the sweep");
+      $display("pending arm and dump, release +%0d ns: first refused at %0d cfg cycles", parity, 52 + first_late);
+      // a clear is judged as the dump was
+      for (int w = first_late - 2; w <= first_late + 1; w++) begin
+        if (w < 0) continue;
+        pending_arm_meets(1'b0, parity, 52 + w, w == first_late - 1, outcome);
+        if ((outcome == MEET_LATE) != (w >= first_late)) begin
+          string seen;
+          string dump_seen;
+          seen = outcome == MEET_LATE ? "the arm first" : "the clear first";
+          dump_seen = w >= first_late ? "refused" : "taken first";
+          fail($sformatf("pending arm and clear, release +%0d ns, %0d cfg cycles: %s, while a dump there was %s", parity,
+                         52 + w, seen, dump_seen));
+        end
+      end
+    end
+    command(CMD_STOP);
+    core_cycles(200);
+  endtask
+
+  // queued dumps and clears
+  task automatic run_dump_order();
+    int prior;
+    logic [47:0] first_total;
+    tready_mode = 1;
+    tready_percent = 80;
+    setup_traffic();
+    counted_block("dump order", 200);
+
+    // dump during a dump
+    prior = dumps_done;
+    command(CMD_DUMP);
+    core_cycles(100);
+    command(CMD_DUMP);
+    command(CMD_DUMP);
+    wait_dump(prior, 40000);
+    first_total = dump_total;
+    expect_equal("first of two dumps: sample total", dump_total, 48'd1600);
+    wait_dump(prior + 1, 40000);
+    expect_equal("second of two dumps: sample total", dump_total, first_total);
+    core_cycles(3000);
+    if (dumps_done != prior + 2) fail($sformatf("dump during a dump: %0d packets", dumps_done - prior));
+
+    // clear, dump and arm behind a dump
+    prior = dumps_done;
+    command(CMD_DUMP);
+    core_cycles(60);
+    command(CMD_CLEAR);
+    command(CMD_DUMP | CMD_ARM);
+    status_check("clear, dump and arm behind a dump", ST_DUMPING | ST_CLEAR_PENDING | ST_DUMP_PENDING | ST_ARM_PENDING,
+                 ST_DUMPING | ST_CLEAR_PENDING | ST_DUMP_PENDING | ST_ARM_PENDING);
+    send_traffic(300);
+    wait_dump(prior, 40000);
+    expect_equal("dump ahead of a clear: sample total", dump_total, 48'd1600);
+    wait_dump(prior + 1, 40000);
+    expect_equal("dump behind a clear: sample total", dump_total, 48'd0);
+    if (dump_bin_sum() != 0) fail("dump behind a clear: bins not zero");
+    wait_driver();
+    core_cycles(60);
+    status_check("arm after the queued clear and dump", ST_RUNNING, ST_RUNNING);
+    command(CMD_STOP);
+    core_cycles(20);
+    dump_with_sum("dump after the queued operations", -1);
+    $display("dump order: %0d dump headers checked against their bins", dump_header_checks);
+  endtask
+
+  // core reset during a dump
+  // the open packet closes once, its words match a complete dump of the same histogram, and none follows
+  logic [63:0] ref_dump [0:1023];
+  logic [47:0] ref_dump_total;
+  logic [47:0] ref_dump_drops;
+
+  task automatic fill_histogram();
+    wait_driver();
+    line_next = 0;
+    line_end = 0;
+    setup_traffic();
+    command(CMD_CLEAR);
+    core_cycles(300);
+    command(CMD_ARM);
+    core_cycles(20);
+    send_traffic_wait(150);
+    command(CMD_STOP);
+    core_cycles(20);
+  endtask
+
+  task automatic dump_reset_at(input int words, input int delay);
+    int prior;
+    int closed;
+    prior = dumps_done;
+    fill_histogram();
+    command(CMD_DUMP);
+    fork
+      begin
+        // words < 0: after H0
+        while (dumps_done == prior && !(words < 0 ? packet_state != PKT_IDLE : packet_state == PKT_DUMP && packet_words >= words)) begin
+          @(posedge rd_clk);
+        end
+        rd_cycles(delay);
+        #(0.5 * real'(delay % 2) * core_period);
+        pulse_resets(RESET_CORE, RESET_MIN_NS);
+      end
+      begin
+        #(20000.0 * core_period);
+      end
+    join_any
+    disable fork;
+    status_in_reset_sweep($sformatf("core reset %0d rd cycles after dump word %0d", delay, words));
+    core_cycles(2000);
+    closed = dumps_done - prior;
+    if (closed != 1 || packet_state != PKT_IDLE) begin
+      fail($sformatf("core reset %0d rd cycles after dump word %0d: %0d dump packets closed, state %0d", delay, words,
+                     closed, packet_state));
+    end
+    expect_equal("dump cut by core reset: H0", dump_total, ref_dump_total);
+    if (dump_last_words > 0) expect_equal("dump cut by core reset: H1", dump_drops, ref_dump_drops);
+    for (int w = 0; w < dump_last_words && w < 1024; w++) begin
+      if (dump_buf[w] !== ref_dump[w]) begin
+        fail($sformatf("dump cut by core reset %0d rd cycles after word %0d: word %0d got 0x%016h, expected 0x%016h",
+                       delay, words, w, dump_buf[w], ref_dump[w]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_dump_resets();
+    bit ok;
+    tready_mode = 0;
+    fill_histogram();
+    run_dump(ok);
+    if (!ok) return;
+    foreach (ref_dump[w]) ref_dump[w] = dump_buf[w];
+    ref_dump_total = dump_total;
+    ref_dump_drops = dump_drops;
+    // around H1, which acknowledges the snapshot
+    for (int delay = 0; delay < 3; delay++) dump_reset_at(-1, delay);
+    for (int delay = 0; delay < 3; delay++) dump_reset_at(0, delay);
+    // around the last words
+    for (int delay = 0; delay < 4; delay++) dump_reset_at(1016, 2 * delay);
+    dump_reset_at(1023, 1);
+    tready_mode = 0;
+    run_dump(ok);
+    if (ok && (dump_total != 0 || dump_drops != 0 || dump_bin_sum() != 0)) fail("dump after the core resets: not clear");
+  endtask
+
+  // core reset delay at the trigger outputs
+  // they hold until the first reset edge, 10 to 11 ns after the port falls
+  task automatic trigger_reset_delay();
+    logic [4:0] index;
+    logic [15:0] tag;
+    real start;
+    index = trg_index;
+    tag = trg_tag;
+    if (index === 5'd0 && tag === 16'd0) begin
+      fail("core reset delay: no trigger output to watch");
+      return;
+    end
+    @(posedge core_clk);
+    #(0.9 * core_period);
+    start = $realtime;
+    core_rst_n = 1'b0;
+    while ($realtime < start + 9.8 * core_period) begin
+      @(posedge core_clk);
+      #(delta);
+      if ($realtime < start + 9.8 * core_period && (trg_index !== index || trg_tag !== tag || trg_pulse !== 1'b0)) begin
+        fail($sformatf("core reset delay: trigger outputs changed %0.1f ns after core_rst_n fell", $realtime - delta - start));
+        break;
+      end
+    end
+    #(start + 11.5 * core_period - $realtime);
+    if (trg_index !== 5'd0 || trg_tag !== 16'd0 || trg_pulse !== 1'b0) begin
+      fail($sformatf("core reset delay: trigger outputs index %0d tag 0x%04h 11.5 ns after core_rst_n fell", trg_index,
+                     trg_tag));
+    end
+    #(start + RESET_MIN_NS * core_period - $realtime);
+    core_rst_n = 1'b1;
+    core_cycles(300);
+    $display("core reset delay: trigger outputs held until the reset edge");
+  endtask
+
   // ordering of requests that meet
 
   task automatic run_ordering();
@@ -1681,6 +2233,32 @@ module kapok_trig_tb;
       axil_write_resp(unmapped[i], 32'hFFFFFFFF, 4'hF, resp);
       expect_equal($sformatf("bresp of unmapped write 0x%03h", unmapped[i]), resp, 2'b10);
     end
+    // unmapped neighbours of each register
+    begin
+      bit mapped [0:1023];
+      int aliases;
+      aliases = 0;
+      foreach (mapped[i]) mapped[i] = 1'b0;
+      for (int i = 1; i < 2 * rows + 1; i += 2) begin
+        row = reg_mem[i];
+        mapped[row[59:50]] = 1'b1;
+      end
+      for (int i = 1; i < 2 * rows + 1; i += 2) begin
+        row = reg_mem[i];
+        for (int b = 2; b < 12; b++) begin
+          addr = row[59:48] ^ 12'(1 << b);
+          if (mapped[addr[11:2]]) continue;
+          axil_read_resp(addr, value, resp);
+          if (resp !== 2'b10 || value !== 32'h0) begin
+            fail($sformatf("read of unmapped 0x%03h: rresp %0d, rdata 0x%08h", addr, resp, value));
+          end
+          axil_write_resp(addr, 32'hFFFFFFC0, 4'hF, resp);
+          expect_equal($sformatf("bresp of unmapped write 0x%03h", addr), resp, 2'b10);
+          aliases++;
+        end
+      end
+      $display("registers: %0d unmapped neighbours checked", aliases);
+    end
     for (int i = 1; i < 2 * rows + 1; i += 2) begin
       row = reg_mem[i];
       if (row[61]) reg_check(row[59:48], 32'hFFFFFFFF, row[31:0]);
@@ -1781,6 +2359,7 @@ module kapok_trig_tb;
       reg_write(REG_CMD, CMD_DUMP);
       core_cycles(d);
       pulse_resets(RESET_CORE, RESET_MIN_NS);
+      status_in_reset_sweep($sformatf("core_rst_n %0d cycles after CMD.dump", d));
       core_cycles(3000);
       if (packet_state != PKT_IDLE) fail($sformatf("core_rst_n %0d cycles after CMD.dump: packet left open", d));
       if (packets_dump - dumps_before > 1) fail($sformatf("core_rst_n %0d cycles after CMD.dump: %0d dump packets", d,
@@ -1845,13 +2424,20 @@ module kapok_trig_tb;
         $display("FIGURE interpolators %0d", n_interp);
         $display("FIGURE trigger_latency_cycles %0.2f", latency_max);
       end
-      "histogram": run_script("histogram");
+      "histogram": begin
+        run_script("histogram");
+        run_histogram_blocks();
+      end
       "thr_latch": run_script("thr_latch");
       "mask": run_script("mask");
-      "crossing": run_script($sformatf("crossing_n%0d", n_interp));
+      "crossing": begin
+        run_script($sformatf("crossing_n%0d", n_interp));
+        run_crossing_blocks();
+      end
       "latency": begin
         run_script($sformatf("latency_n%0d", n_interp));
         $display("largest trigger latency %0.2f core cycles", latency_max);
+        trigger_reset_delay();
       end
       "stop_full": run_script("stop_full");
       "phase_sweep": begin
@@ -1860,8 +2446,15 @@ module kapok_trig_tb;
       end
       "backpressure": run_script("backpressure");
       "resets": run_resets();
-      "reset_min": run_reset_min();
-      "ordering": run_ordering();
+      "reset_min": begin
+        run_reset_min();
+        run_dump_resets();
+      end
+      "ordering": begin
+        run_ordering();
+        run_dump_order();
+        run_pending_arm_meets();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
