@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at SS with 5% derates and 30 ps setup uncertainty, with ideal clocks
-before the clock tree. Hold, DRC and routing figures wait for the first routed run.
+Each row is one run of the flow. Setup slack is at SS with 5% derates and 30 ps setup uncertainty, with ideal
+clocks before the clock tree, parasitics estimated from placement after it and extracted ones at sign-off. Hold
+is the worst of SS and FF. runs/signoff.csv holds the main figures of the last whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +38,43 @@ before the clock tree. Hold, DRC and routing figures wait for the first routed r
      - not run
      - 9,411.0
      - p1_placement.rst
+   * - C1
+     - commit 8f50746, first clock tree
+     - clock tree
+     - -6.5
+     - -37.2
+     - -23.4
+     - not routed
+     - not run
+     - not measured
+     - c1_first_tree.rst
+   * - E1
+     - C1 with the macro clock buffers, root muxes and cfg_clk balancing
+     - global route
+     - 0.0
+     - 0
+     - +1.6
+     - 0 (global route)
+     - stopped in detailed routing
+     - not measured
+     - c2_tree_iterations.rst
+   * - R1c
+     - commit 2714638, first full pass
+     - clock tree
+     - 0.0
+     - 0
+     - +7.9
+     - 0 (global route)
+     - see R1
+     - 9,946.8 (standard cells)
+     - c2_tree_iterations.rst
+   * - R1
+     - RTL of commit d11ac9b, flow of commit 2714638
+     - GDS, sign-off run
+     - +28.4 (func SS)
+     - 0
+     - func -0.6 (FF); shift -106.5 (SS)
+     - 0 (global route)
+     - 0 (router), see sign-off
+     - 9,962.7 (standard cells)
+     - r1_first_full_pass.rst

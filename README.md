@@ -6,56 +6,68 @@ decodes 8b/10b symbols and pulses the timebase when programmed header fields mat
 every sample against a hexagon eye mask, records mask hits in an event SRAM and accumulates an eye histogram in
 eight register-file banks. It is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) with OpenROAD-flow-scripts.
 
-![placed layout](runs/images/placed.png)
+![final layout](runs/images/layout.png)
 
-The picture shows the placed design of run P1: the hatched south-west corner
-is the keep-out for the sample-clock PLL's loop filter, the dark blocks are the nine SRAM macros, coloured cells
-are flops by unit and grey cells are logic. It is drawn by `scripts/layout_picture.py` from a cell list that
-`scripts/dump_cells.tcl` writes.
+The picture shows the routed design of run R1: the hatched south-west corner is the keep-out for the
+sample-clock PLL's loop filter, the dark blocks are the nine SRAM macros, coloured cells are flops by unit and
+grey cells are logic. It is drawn by `scripts/layout_picture.py` from a cell list that `scripts/dump_cells.tcl`
+writes (`make picture`).
 
 ## Status
 
-The design is not signed off. It has reached a placed database with the scan flops swapped in and sixteen
-chains stitched, on RTL that passes every bench run. Clock trees, routing, GDS and the whole sign-off run are the
-next work, and every check that waits for them stands in `signoff/pending`. `N_INTERP` is 6, the setting nearest
-the planned 50,000 cells (see the specification's interpolator count), so the highest data rate is 6 Gb/s.
+The design is not signed off. Run R1 took the RTL of commit `d11ac9b` through scan, clock trees, routing and
+GDS with no routing violation, and the sign-off command and the project's own checks ran on its result. Setup
+is met in every corner. What is open stands in `signoff/pending` and in the list below. `N_INTERP` is 6, the
+setting nearest the planned 50,000 cells (see the specification's interpolator count), so the highest data rate
+is 6 Gb/s.
 
-Figures come from commit `8f50746`: the bench figures from `make function`, the layout figures from run P1
-(`make place`, then `make report-placed` and `make check-floorplan`), recorded in `runs/`.
+The RTL is frozen at commit `d11ac9b`. After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The outline is fixed at a die of 171.936 x 143.100 um and a core of 169.776 x 140.940 um, at
+52.95% utilization of the core less the keep-out at floorplan (R1, `flow/outline.tcl`), 52.33% after placement
+and 54.66% in the final layout.
+
+Layout figures come from run R1 on the RTL of commit `d11ac9b` with the flow of commit `2714638`, sign-off
+figures from `signoff run signoff/kapok_trig.toml` on its result (build/signoff/kapok_trig, with the slack rerun
+after the shift constraints of commit `5962a64`), and the bench figures from `make function`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,159 at N_INTERP = 6 | P1 synthesis |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | -35.2 ps at placement with ideal clocks, only on the 257 falling-edge capture flops; worst register-to-register path in core_clk +17.8 ps | P1 placement |
-| hold at SS, TT and FF | met | not measured: no clock tree yet | |
-| hold buffers by endpoint class | under 8% of cell area | not measured | |
-| core_clk insertion and skew | 350 ps, 80 ps | not measured | |
-| smp_clk insertion | 350 ps | not measured | |
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,272 at N_INTERP = 6; 71,427 in the final layout | R1 synthesis, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | +28.4 ps (func SS), +186 ps (TT), +272 ps (FF); shift met | sign-off slack |
+| hold at SS, TT and FF | met | func +27.1 ps (SS), +11.5 ps (TT), -0.6 ps at one macro input (FF); shift -106.5 ps at 31 endpoints and -33.4 ps at 48 outputs (SS) | sign-off slack |
+| hold buffers by endpoint class | under 8% of cell area | 2.18%: crossing 0.00%, macro pin 0.72%, scan path 1.31%, other 0.15% | `make check-hold-buffers` |
+| core_clk insertion and skew | 350 ps, 80 ps | 369.4 ps (miss), 68.4 ps at SS | `make check-clocks` |
+| smp_clk insertion | 350 ps | 205.5 ps at SS | `make check-clocks` |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
 | decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
-| SLVT share | 25% of cells at most | 6.8% at placement | P1 placement |
-| static IR drop | 3% per rail | not measured | |
-| starting utilization | 53% | 52.22% after the scan swap and placement | P1 placement |
+| SLVT share | 25% of cells at most | 7.29% | `make check-vt` |
+| static IR drop | 3% per rail | see `signoff/pending` | sign-off ir |
+| starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
+| keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
 
-Closed: the bench (twelve runs, all passing under `signoff run --only lock,design,bench`), the early sign-off
-run on the placed database, and the floorplan check, which was also seen to fail on a damaged database.
+Closed:
+- The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.5% of
+  lines and 98.6% of branches covered, all in CI.
+- Routing with no violation, the layout checks of the sign-off command, LVS by tracing (ASAP7 has no LVS deck),
+  equivalence of the final netlist with the synthesized one, crossings and structure.
+- The scan shift simulation on the final netlist (`make scan-sim`): 16 chains of 605 to 606 flops, each chain's
+  delay equal to its flop count, every flop on a chain.
+- The four-state simulation of the RTL (`make xprop-sim`), with no control output unknown after reset.
 
 Open, and known weak:
-- Coverage and mutants have not been run to their bars, and mutants are not yet in CI.
-- The `[[crossing]]` entries of the sign-off configuration are not written, and no layout or timing sign-off
-  check has run: all wait for the clock tree and routing (`signoff/pending`).
-- The Murphi models settled three rules that no bench case checks on the RTL yet: a pending arm gives way to a
-  clear or dump that arrives in the same cycle, the dump and snapshot end of the core side takes the core reset
-  without the 8-cycle delay, and the readout acknowledges a snapshot when the packet is closed (the RTL
-  acknowledges when it loads H1, an order the model did not cover).
-- The flow's SDC leaves scan_mode free, with scan_clk and the functional clocks physically exclusive behind the
-  clock muxes, where the plan held it at 1; the sign-off shift SDC still sets it.
-- The HB delay cells stay barred in synthesis and `flow/hold_cells.tcl`, which frees them for hold repair, is not
-  yet sourced, since the flow stops before the clock tree.
-- The closest placed paths are the loop's frequency multiples (+17.8 ps) and the dump FIFO to stream register
-  crossing (+19.8 ps of its 0.5 ns bound).
-- CI took 43 minutes on six threads from a clean checkout with an empty HOME (commit e5a714e, on a loaded
-  machine), most of it synthesis and global placement, against an aim of 20.
+- core_clk insertion is 369.4 ps at SS against 350 ps. The deepest flops sit behind six levels of BUFx12 and the
+  delay buffers that balance the register tree against the gated subtrees (runs/c2_tree_iterations.rst).
+- Hold in shift mode misses at the reset ports' first synchronizer stages, the AXI4-Lite input registers and 48
+  outputs, because every tree carries scan_clk in shift with insertions from 150 to 390 ps, and the flow's
+  constraints of R1 gave the functional ports no shift budget. They now do (commit `5962a64`), for the next run.
+- Hold in the functional mode misses by 0.6 ps at one histogram macro input at FF.
+- The scan ports meet logic without a buffer (sign-off electrical).
+- Of the macro clock pins, eleven of eighteen lead their launching flops by the planned 0 to 20 ps; five trail
+  by up to 8.4 ps and two lead by 24 and 42 ps.
+- `make signoff` has not yet run end to end from a clean checkout; R1 was built stage by stage in one work area,
+  with some stages kept across constraint changes that touched only reset-bypass and scan-mode paths
+  (runs/r1_first_full_pass.rst).
+- Every macro timing figure is an estimate: the kit's SRAM views are typical only, with a 10% derate.
 - The integral path of the loop is off by default; its stable range of KI has not been measured.
 
 ## Layout of the repository
@@ -67,28 +79,36 @@ Open, and known weak:
 | tb/ | the self-checking testbench `kapok_trig_tb` |
 | model/ | the Python reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | stimulus and expected results written by `model/gen_cases.py` |
+| tests/scan/, tests/xprop/, tests/cells/ | the scan shift and four-state testbenches and the models of the clock gate and lockup latch |
 | constraints/ | SDC for the functional and shift modes, and the flow's SDC |
-| flow/ | the ORFS configuration and its Tcl hooks: outline, pins, macros, power grid, scan swap and stitch |
-| scripts/ | the floorplan check and the layout picture |
+| flow/ | the ORFS configuration and its Tcl hooks: outline, pins, macros, power grid, scan swap and stitch, clock trees |
+| scripts/ | the floorplan check, the own sign-off checks, the scan and four-state simulations, the hand-off views and the layout picture |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | the specification, the interface, the design review |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design and bench
-checks, the flow through global placement, the early sign-off run on the placed database and the floorplan check.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
+coverage and mutants checks beside the flow through global placement, then the early sign-off run on the
+globally placed database and the floorplan check.
 
 | command | what it does |
 |---|---|
 | `make ci` | everything that CI runs |
-| `make function` | `signoff run signoff/kapok_trig.toml --only lock,design,bench` |
-| `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitching |
+| `make function` | `signoff run signoff/kapok_trig.toml --only lock,design,bench,coverage,mutants` |
+| `make place` | synthesis, floorplan, scan swap, power grid, global placement and scan stitching |
+| `make final` | the whole flow to GDS: placement, clock trees, routing, fill |
+| `make signoff` | the whole flow, `signoff run signoff/kapok_trig.toml`, the own checks, the simulations and the views |
+| `make own-checks` | hold buffers by class, clock insertion and skew, SLVT share, keep-out and utilization |
+| `make scan-sim`, `make xprop-sim`, `make xprop-sim-netlist` | scan shift and four-state simulations |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for integration, in build/views |
+| `make report-timing` | slack of a stage's database at one corner and mode |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-out, pins, macros, layers and chains of the placed design |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models of the bank pipeline and the arm, stop, dump and snapshot handshake (outside CI) |
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Python 3, and rumur
-for `make model`. `build/` holds every generated file and is never committed.
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+KLayout, Python 3, and rumur for `make model`. `build/` holds every generated file and is never committed.
