@@ -808,6 +808,13 @@ the same run (9,628.7 um2 of cells, 2,481.2 um2 of macros), and 52.36% on the gl
 The floorplan check (``make check-floorplan``) measures utilization on the placed design after the scan swap,
 together with the keep-out, pin sides, macro orientation, chains and routing layers.
 
+The RTL is frozen at commit d11ac9b, and with it the outline. Its synthesis in run R1 gave 69,272 cells with
+9,686 flops, 9,574.4 um2 of standard cells at scan area and 2,481.2 um2 of macros (FLW-0702), which the rule
+above turns into a die of 171.936 x 143.100 um and a core of 169.776 x 140.940 um, 52.95% utilized over the
+22,767.8 um2 of core less the keep-out (FLW-0703). The same run measured 52.33% after global placement and
+54.66% in the final layout, with clock buffers, hold buffers and repair. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Regions
 ~~~~~~~
 
