@@ -26,6 +26,7 @@ flow-floorplan:
 
 # global placement with the chains stitched, as far as integration checks go
 flow-gp:
+	TMPDIR=/tmp $(FLOW_MAKE) floorplan
 	TMPDIR=/tmp $(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 flow-place:
