@@ -11,7 +11,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_DONT_USE_PNR = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-FLOW_MAKE_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs serially, since some of its files come as side effects
+# that a parallel make looks for too early.
+FLOW_MAKE_BASE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS)
 FLOW_MAKE = $(FLOW_MAKE_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"

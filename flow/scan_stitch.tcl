@@ -186,7 +186,9 @@ foreach region $regions {
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm Q] connect $latch_net
-      $latch setLocation [expr { $x - [$lockup_master getWidth] / 2 }] [expr { $y - [$lockup_master getHeight] / 2 }]
+      # beside the last flop of its own tree, so that a leaf of that tree clocks it
+      lassign $previous_xy px py
+      $latch setLocation [expr { $px - [$lockup_master getWidth] / 2 }] [expr { $py - [$lockup_master getHeight] / 2 }]
       $latch setPlacementStatus PLACED
       set previous_net $latch_net
       incr lockups
@@ -197,6 +199,7 @@ foreach region $regions {
     set previous_net [[$inst findITerm QN] getNet]
     set previous_root $root
     set previous_clock [[$inst findITerm CLK] getNet]
+    set previous_xy [list $x $y]
   }
 
   # scan_out stays low outside shift, as the RTL's tie left it
