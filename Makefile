@@ -4,6 +4,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_CONFIG := signoff/kapok_trig.toml
+# The sign-off command runs make of its own, which must not inherit the job
+# server of a parallel make here.
+SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 FLOW_WORK ?= $(CURDIR)/build/orfs
 FLOW_THREADS ?= 8
 RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
@@ -28,7 +31,7 @@ test: function
 
 # lock, design, bench, coverage and mutants through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FLOW_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FLOW_THREADS)
 
 # stimulus and expected results from the reference model
 cases:
@@ -42,7 +45,7 @@ model:
 place: flow-gp
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early -j $(FLOW_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early -j $(FLOW_THREADS)
 
 check-floorplan: place
 	PLACED_ODB=$(PLACED) openroad -no_init -exit -no_splash scripts/check_floorplan.tcl
@@ -74,7 +77,7 @@ report-timing:
 # an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim || status=1; \
