@@ -883,8 +883,9 @@ Rails run on M1 and M2 followpins and straps on M5 and M6, as in the platform, w
 carries only supply. Macros get M5 straps over their M4 pins. M8 and M9 get ``set_layer_rc`` so that the flow's
 own drop analysis runs. Sign-off feeds each rail at points on M9 no denser than one per 40 x 40 um, as the chip
 grid would, and adds 1.5 mW for each histogram macro and 0.5 mW for the event macro to the workload power. The
-limit is 3% static drop per rail. The drop is reported by ``signoff run signoff/kapok_trig.toml --only layout``
-and is not yet measured.
+limit is 3% static drop per rail. The feed points are 16 per rail, on the M9 straps nearest a 43.2 x
+40 um grid. The drop is reported by the sign-off command's ir check; run R1 measured 9.78% on VDD and 8.17% on
+VSS at 86.4 mW, so the grid above the rails must be strengthened.
 
 Vt and margins
 --------------

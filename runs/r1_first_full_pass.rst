@@ -110,4 +110,28 @@ The project's own checks on the final database with its SPEF (``make own-checks`
 lengths of 605 and 606. Each chain's delay in shift cycles equalled its flop count and every pattern came out
 intact.
 
+The whole run of the sign-off command took 42 minutes on twelve jobs and ended::
+
+   figures: ... synth_cells=69350 die_area_um2=24604 core_area_um2=23928 cell_area_um2=9962.7
+     wire_length_um=4.0621e+05 power_mw=86.385 period_ns=1 setup_slack_ns=0 hold_slack_ns=-0.14903 ...
+   SIGNOFF FAIL kapok_trig (not signed off)
+
+Every check whose only failure was a pending row with nothing under it has since lost that row: coverage,
+mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+parasitics, sdc, constrained and exceptions passed. structure passed once the two constant response bits and the
+four unread byte-offset bits were listed (``--only structure`` rerun). Open:
+
+- ir: 9.78% on VDD and 8.17% on VSS, against 3%::
+
+     Average IR drop  : 2.75e-02 V
+     Worstcase IR drop: 6.85e-02 V
+     Percentage drop  : 9.78 %
+
+  The worst points are the histogram macros along the south edge (u_hist.bank[0] beside the keep-out, and
+  u_hist.bank[7]). With an average drop of 3.9% the whole grid is short of metal for 86.4 mW in 0.024 mm2, not
+  only the macros' connection. The M7 joints under the M9 straps (0.544 um) and the single M5 strap pitch over the
+  macros are the first suspects; the drop map in ir/VDD.voltage.csv was not analysed further in this pass.
+- slack, as above; clocks: one lockup latch clock pin at 157.2 ps of slew at TT; electrical: 20 scan ports meet
+  logic without a buffer; record: runs/signoff.csv not yet written.
+
 Not run in this pass: ``make signoff`` from a clean checkout, and an ECO for the last hold misses.

@@ -36,14 +36,19 @@ after the shift constraints of commit `5962a64`), and the bench figures from `ma
 | setup at SS, 5% OCV, 30 ps uncertainty | met | +28.4 ps (func SS), +186 ps (TT), +272 ps (FF); shift met | sign-off slack |
 | hold at SS, TT and FF | met | func +27.1 ps (SS), +11.5 ps (TT), -0.6 ps at one macro input (FF); shift -106.5 ps at 31 endpoints and -33.4 ps at 48 outputs (SS) | sign-off slack |
 | hold buffers by endpoint class | under 8% of cell area | 2.18%: crossing 0.00%, macro pin 0.72%, scan path 1.31%, other 0.15% | `make check-hold-buffers` |
-| core_clk insertion and skew | 350 ps, 80 ps | 369.4 ps (miss), 68.4 ps at SS | `make check-clocks` |
+| core_clk insertion and skew | 350 ps, 80 ps | 369.4 ps (miss) with the port's driving cell and the 5% late derate, 68.4 ps, at SS | `make check-clocks` |
 | smp_clk insertion | 350 ps | 205.5 ps at SS | `make check-clocks` |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
 | decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
 | SLVT share | 25% of cells at most | 7.29% | `make check-vt` |
-| static IR drop | 3% per rail | see `signoff/pending` | sign-off ir |
+| static IR drop | 3% per rail | 9.78% VDD, 8.17% VSS (miss), at 86.4 mW | sign-off ir and power |
 | starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
 | keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
+
+The sign-off command's run on R1 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure (after the listed constant and unread ports), crossings, placement, macros, grid, routing, antenna,
+power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and goals. Slack, clocks, electrical, IR drop
+and record stand open in `signoff/pending`, so the verdict is not SIGNOFF PASS.
 
 Closed:
 - The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.5% of
@@ -55,6 +60,11 @@ Closed:
 - The four-state simulation of the RTL (`make xprop-sim`), with no control output unknown after reset.
 
 Open, and known weak:
+- Static IR drop is 9.78% on VDD and 8.17% on VSS against 3%, with 27.5 mV of average drop on VDD at 86.4 mW.
+  The worst points are the histogram macros at the south edge, and the feed points are 16 per rail on M9. The
+  grid between M9 and the rails needs more metal; this is the largest open item.
+- One lockup latch's clock pin sees 157 ps of slew at TT against 60 ps, since the stitcher placed it beside the
+  next segment, far from its own tree; the stitcher now places it by its own tree.
 - core_clk insertion is 369.4 ps at SS against 350 ps. The deepest flops sit behind six levels of BUFx12 and the
   delay buffers that balance the register tree against the gated subtrees (runs/c2_tree_iterations.rst).
 - Hold in shift mode misses at the reset ports' first synchronizer stages, the AXI4-Lite input registers and 48
