@@ -52,7 +52,8 @@ and record stand open in `signoff/pending`, so the verdict is not SIGNOFF PASS.
 
 Closed:
 - The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.5% of
-  lines and 98.6% of branches covered, all in CI.
+  lines and 98.6% of branches covered, all in CI. `.ci/run` passed from a clean clone of commit e6eebb0 with an
+  empty HOME in 32 minutes, the mutants being the longest part (26 minutes beside the flow's 20).
 - Routing with no violation, the layout checks of the sign-off command, LVS by tracing (ASAP7 has no LVS deck),
   equivalence of the final netlist with the synthesized one, crossings and structure.
 - The scan shift simulation on the final netlist (`make scan-sim`): 16 chains of 605 to 606 flops, each chain's
