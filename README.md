@@ -78,6 +78,9 @@ Open, and known weak:
 - `make signoff` has not yet run end to end from a clean checkout; R1 was built stage by stage in one work area,
   with some stages kept across constraint changes that touched only reset-bypass and scan-mode paths
   (runs/r1_first_full_pass.rst).
+- Six mutants survive within the bars: the slicer's slot for the sixth bit position (no case ends a matching
+  symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
+  upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
 - Every macro timing figure is an estimate: the kit's SRAM views are typical only, with a 10% derate.
 - The integral path of the loop is off by default; its stable range of KI has not been measured.
 
