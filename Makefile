@@ -15,7 +15,7 @@ include flow/flow.mk
 -include scripts/checks.mk scripts/sims.mk scripts/views.mk
 
 .PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture clean
-.PHONY: cts route final signoff report-timing
+.PHONY: cts route final signoff report-timing grid-estimate
 
 # The database that integration checks read: global placement with the
 # chains stitched. Resizing and legalization follow in the full flow.
@@ -71,6 +71,18 @@ MODE ?= func
 report-timing:
 	DB=$(TIMING_DB) CORNER=$(CORNER) MODE=$(MODE) $(if $(wildcard $(TIMING_DB:.odb=.spef)),SPEF=$(TIMING_DB:.odb=.spef)) \
 	  openroad -no_init -exit -no_splash -threads 4 scripts/report_timing.tcl
+
+# Static drop of a trial grid (GRID) on a routed database, with the power of
+# an earlier sign-off run and the feed points of the sign-off configuration.
+GRID ?= flow/pdn.tcl
+GRID_DB ?= $(RESULTS)/6_final.odb
+GRID_POWER ?= build/signoff/kapok_trig/power/instances.tsv
+FEEDS = python3 -c 'import sys, tomllib; print(" ".join(f"{x} {y}" for _, x, y in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["sources"][sys.argv[1]]))'
+grid-estimate:
+	mkdir -p build/grid_estimate
+	DB=$(GRID_DB) GRID=$(abspath $(GRID)) POWER=$(GRID_POWER) VOLTS=0.7 FEED_SIZE=2.0 \
+	  FEED_VDD="$$($(FEEDS) VDD)" FEED_VSS="$$($(FEEDS) VSS)" OUT=build/grid_estimate/drop \
+	  openroad -no_init -exit -no_splash -threads 2 scripts/grid_estimate.tcl
 
 # Sign-off: the whole build from a clean checkout to GDS, every check of the
 # sign-off command, then the project's own checks. Each part runs even when

@@ -879,13 +879,63 @@ of the first placement. M1 to M7 carry signals.
 Power
 -----
 
-Rails run on M1 and M2 followpins and straps on M5 and M6, as in the platform, with a mesh on M8 and M9 that
-carries only supply. Macros get M5 straps over their M4 pins. M8 and M9 get ``set_layer_rc`` so that the flow's
-own drop analysis runs. Sign-off feeds each rail at points on M9 no denser than one per 40 x 40 um, as the chip
-grid would, and adds 1.5 mW for each histogram macro and 0.5 mW for the event macro to the workload power. The
-limit is 3% static drop per rail. The feed points are 16 per rail, on the M9 straps nearest a 43.2 x
-40 um grid. The drop is reported by the sign-off command's ir check; run R1 measured 9.78% on VDD and 8.17% on
-VSS at 86.4 mW, so the grid above the rails must be strengthened.
+The grid runs from the M1 and M2 followpins to a mesh on M8 and M9 that carries only supply. Each rail is fed
+from the chip's bumps, one per rail every 43.2 um in both directions, and each bump lands on a crossing of its
+rail's M8 and M9 straps. The VSS bumps sit midway between the VDD bumps in both directions, so the feed points
+are no denser than one per 40 x 40 um per rail (16 for VDD, 12 for VSS inside the die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each rail (um)
+     - note
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54
+     - followpins on every row
+   * - M5
+     - north-south
+     - 0.12
+     - 2.16
+     - over the rows, and over each macro's M4 supply pins
+   * - M6
+     - east-west
+     - 0.288
+     - 4.32
+     - crosses the macros
+   * - M7
+     - north-south
+     - 0.544
+     - 5.4
+     - M7 carries almost no signal wire, so it joins M6 to M8 densely
+   * - M8
+     - east-west
+     - 2.0
+     - 10.8
+     - the layer's widest strap
+   * - M9
+     - north-south
+     - 2.0
+     - 10.8
+     - the layer's widest strap
+
+The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, since the default arrays break the deck's
+via spacing and the GDS wire check. M8 and M9 get ``set_layer_rc`` so that the flow's own drop analysis runs.
+The keep-out holds no grid below M8.
+
+The limit is 3% static drop per rail at the workload's power, with 1.5 mW added for each histogram macro and
+0.5 mW for the event macro. The kit's typical-only macro view already gives each histogram macro 5.5 mW of
+internal power, and the sign-off command adds the 1.5 mW to it, so the bank row at the south edge draws about
+56 mW of the 86 mW (run R1), and it sets the grid. Most of its current runs up through M6, M7 and M8 within a
+bank's width. With the first grid (M7 straps every 21.6 um, M8 and M9 straps 1.6 um wide every 21.6 um, feed
+points between the M8 straps), R1 dropped 9.78% on VDD and 8.17% on VSS. Most of that lay in the M9 segments
+between each feed point and the nearest M8 strap, and in the M6 runs to banks that had no M7 strap above them.
+An estimate on R1's placement and power with the present grid gave 1.75% on VDD and 2.01% on VSS (worst at the
+banks). These figures rest on the typical-only macro model and are estimates.
 
 Vt and margins
 --------------

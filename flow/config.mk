@@ -57,7 +57,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 # report_checks through the clock muxes ahead of the reference pins does not end
 export SKIP_REPORT_METRICS = 1

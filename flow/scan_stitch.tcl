@@ -7,6 +7,7 @@ set chain_count 16
 set band [expr { round(5.4 * $dbu) }]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set ::port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # the net at the root of a clock tree: up through buffers, inverters and gates
@@ -74,6 +75,30 @@ proc port_net { name } {
     $bterm connect [odb::dbNet_create $block $name]
   }
   return [$bterm getNet]
+}
+
+# A buffer beside the port's pin, between the port and the chain, so that
+# no scan port meets a flop or gate directly.
+proc port_buffer { name direction } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set port_net [port_net $name]
+  set buffer [odb::dbInst_create $block $::port_buffer_master "scan_port_buffer_[string map {[ _ ] {}} $name]"]
+  set inner_net [odb::dbNet_create $block "[$buffer getName]_net"]
+  if { $direction eq "in" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$box xMin], [$core xMax] - [$::port_buffer_master getWidth])) }]
+  set y [expr { max([$core yMin], min([$box yMin], [$core yMax] - [$::port_buffer_master getHeight])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner_net
 }
 
 # flops with their tree, edge and place
@@ -174,7 +199,7 @@ set lockups 0
 set chain 0
 foreach region $regions {
   set order [clear_segment_ends [chain_order $region $band]]
-  set previous_net [port_net "scan_in\[$chain\]"]
+  set previous_net [port_buffer "scan_in\[$chain\]" in]
   set previous_root ""
   set previous_clock ""
   foreach flop $order {
@@ -203,12 +228,12 @@ foreach region $regions {
   }
 
   # scan_out stays low outside shift, as the RTL's tie left it
-  set output_net [port_net "scan_out\[$chain\]"]
-  set driver [$output_net getFirstOutput]
+  set driver [[port_net "scan_out\[$chain\]"] getFirstOutput]
   if { $driver ne "NULL" } {
     $driver disconnect
     remove_dangling [$driver getInst]
   }
+  set output_net [port_buffer "scan_out\[$chain\]" out]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_enable

@@ -78,3 +78,23 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 0 (router), see sign-off
      - 9,962.7 (standard cells)
      - r1_first_full_pass.rst
+   * - G1
+     - grid trials on R1's routed database
+     - static drop estimate
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - as R1
+     - g1_supply_grid.rst
+   * - T1
+     - the G1 grid and scan port buffers, to global placement
+     - global placement, floorplan and early checks
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 52.33% utilization
+     - g1_supply_grid.rst

@@ -339,6 +339,21 @@ proc scan_loads { net } {
   return $found
 }
 
+# the ports that a net reaches, through buffers
+proc port_loads { net } {
+  set found [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] } {
+      set out [$inst findITerm Y]
+      if { [$out getNet] ne "NULL" } {
+        lappend found {*}[port_loads [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
 set flops 0
 foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] } {
@@ -369,7 +384,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set inst [[lindex $loads 0] getInst]
     set master [[$inst getMaster] getName]
     if { [string match scan_out_gate_* [$inst getName]] } {
-      set out [[[$inst findITerm Y] getNet] getBTerms]
+      set out [port_loads [[$inst findITerm Y] getNet]]
       if { [llength $out] != 1 || [[lindex $out 0] getName] ne "scan_out\[$chain\]" } {
         lappend chain_faults "chain $chain does not end on scan_out\[$chain\]"
       }

@@ -55,20 +55,19 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Feed points on the M9 straps, one per rail in each 43.2 by 40 um cell of
-# the die, as the chip's bump grid would give them.
+# Bumps of the chip's grid, one per rail every 43.2 um each way, on crossings
+# of the rail's M8 and M9 straps. The VSS bumps sit between the VDD bumps.
 [power]
 sources.VDD = [
-  ["M9", 29.808, 20.0], ["M9", 73.008, 20.0], ["M9", 116.208, 20.0], ["M9", 159.408, 20.0],
-  ["M9", 29.808, 60.0], ["M9", 73.008, 60.0], ["M9", 116.208, 60.0], ["M9", 159.408, 60.0],
-  ["M9", 29.808, 100.0], ["M9", 73.008, 100.0], ["M9", 116.208, 100.0], ["M9", 159.408, 100.0],
-  ["M9", 29.808, 140.0], ["M9", 73.008, 140.0], ["M9", 116.208, 140.0], ["M9", 159.408, 140.0],
+  ["M9", 29.608, 8.48], ["M9", 72.808, 8.48], ["M9", 116.008, 8.48], ["M9", 159.208, 8.48],
+  ["M9", 29.608, 51.68], ["M9", 72.808, 51.68], ["M9", 116.008, 51.68], ["M9", 159.208, 51.68],
+  ["M9", 29.608, 94.88], ["M9", 72.808, 94.88], ["M9", 116.008, 94.88], ["M9", 159.208, 94.88],
+  ["M9", 29.608, 138.08], ["M9", 72.808, 138.08], ["M9", 116.008, 138.08], ["M9", 159.208, 138.08],
 ]
 sources.VSS = [
-  ["M9", 26.208, 20.0], ["M9", 69.408, 20.0], ["M9", 112.608, 20.0], ["M9", 155.808, 20.0],
-  ["M9", 26.208, 60.0], ["M9", 69.408, 60.0], ["M9", 112.608, 60.0], ["M9", 155.808, 60.0],
-  ["M9", 26.208, 100.0], ["M9", 69.408, 100.0], ["M9", 112.608, 100.0], ["M9", 155.808, 100.0],
-  ["M9", 26.208, 140.0], ["M9", 69.408, 140.0], ["M9", 112.608, 140.0], ["M9", 155.808, 140.0],
+  ["M9", 26.008, 26.48], ["M9", 69.208, 26.48], ["M9", 112.408, 26.48], ["M9", 155.608, 26.48],
+  ["M9", 26.008, 69.68], ["M9", 69.208, 69.68], ["M9", 112.408, 69.68], ["M9", 155.608, 69.68],
+  ["M9", 26.008, 112.88], ["M9", 69.208, 112.88], ["M9", 112.408, 112.88], ["M9", 155.608, 112.88],
 ]
 
 # clock-domain crossings
