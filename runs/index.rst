@@ -98,3 +98,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not run
      - 52.33% utilization
      - g1_supply_grid.rst
+   * - C3
+     - clock tree trials on R1's placement
+     - clock tree
+     - 0.0 to -4.65
+     - not measured
+     - +2.0 to +11.8
+     - not routed
+     - not run
+     - as R1
+     - c3_insertion_trials.rst
