@@ -19,6 +19,23 @@ set tester [at_mean_arrival scan_clk]
 set_input_delay {*}$tester -max 3000 [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 
+# The functional ports get the tester's budget in shift as well, as in the
+# shift view, so that hold repair sees their paths on the scan_clk trees.
+# The reset ports are left out: their only timed paths end at the first
+# synchronizer stages, which capture nothing in shift, and the functional
+# 1 ns bound there would meet the tester's 3 ns.
+set functional_inputs [get_ports {smp_data[*] smp_valid axis_tready acq_arm acq_stop
+  axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
+  axil_bready axil_araddr[*] axil_arvalid axil_rready}]
+set functional_outputs [get_ports {trg_pulse trg_index[*] trg_tag[*]
+  axis_tdata[*] axis_tvalid axis_tlast acq_ready
+  axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+  axil_rdata[*] axil_rresp[*] axil_rvalid}]
+set_input_delay {*}$tester -max 3000 -add_delay $functional_inputs
+set_input_delay {*}$tester -min 0 -add_delay $functional_inputs
+set_output_delay {*}$tester -max 3000 -add_delay $functional_outputs
+set_output_delay {*}$tester -min 0 -add_delay $functional_outputs
+
 # scan_mode is static: the tester sets it before any clock runs, and sign-off
 # holds it by case analysis in each mode. Timed, it would give a gating check
 # at every clock mux that no buffer can meet.

@@ -44,11 +44,14 @@ set_output_delay {*}$tester -min 0 $shift_outputs
 
 # crossing registers
 # With scan_en at 1 every scan flop takes SI, so nothing is captured at the
-# data pins of the registers that cross between trees. In shift all trees
+# data pins of the registers that cross between trees, nor at the reset
+# synchronizers' first stages behind the reset ports. In shift all trees
 # carry scan_clk with insertions from 150 to 390 ps, and only the scan paths,
-# which stay timed, need hold there.
+# which stay timed, need hold there. make scan-sim shows every flop taking SI
+# with scan_en at 1.
 set crossing_data [get_pins {u_meso_fifo.u_wr_ptr_sync.stage1_q*/D u_meso_fifo.word_data*/D u_meso_fifo.word_valid*/D
   u_readout.u_wr_ptr_sync.stage1_q*/D u_dump_fifo.u_wr_gray_sync.stage1_q*/D u_readout.u_req_sync.stage1_q*/D
   u_readout.axis_tdata*/D u_readout.u_event_en_sync.stage1_q*/D u_recorder.u_rd_ptr_sync.stage1_q*/D
-  u_dump_fifo.u_rd_gray_sync.stage1_q*/D u_acq.u_toggle_sync.stage1_q*/D u_snap_ack_sync.stage1_q*/D}]
+  u_dump_fifo.u_rd_gray_sync.stage1_q*/D u_acq.u_toggle_sync.stage1_q*/D u_snap_ack_sync.stage1_q*/D
+  u_reset.u_*_rst_sync.stage1_q*/D}]
 set_false_path -hold -to $crossing_data

@@ -715,7 +715,10 @@ Every flop is a scan flop (SDFH for rising-edge and SDFL for falling-edge flops,
 the chain). Synthesis maps to plain flops with DFFHQx4 barred, and a script swaps them for their scan twins after
 floorplan and stitches 16 chains by location after global placement. Chain lengths differ by at most one flop. A
 chain changes clock tree only through a lockup latch (DLLx1, transparent while its clock is low), and no chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage. Each scan_in port drives its chain through a BUFx2 beside the pin, and each
+scan_out port is driven through one from the AND gate that holds it low outside shift, so no port meets a flop
+or gate directly. The lockup latch is placed beside the last flop of the tree that it leaves, so a leaf of that
+tree clocks it.
 
 The 257 capture flops are the only falling-edge flops. In shift mode every tree carries scan_clk, and a rising
 flop followed by a falling flop passes a bit in half a cycle, so a chain that runs rising, falling, rising loses

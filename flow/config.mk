@@ -59,5 +59,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
+# Liberty's 320 ps slew limit was missed by 1 ps at five pins after routing
+export SLEW_MARGIN = 5
 # report_checks through the clock muxes ahead of the reference pins does not end
 export SKIP_REPORT_METRICS = 1
