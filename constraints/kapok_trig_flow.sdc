@@ -21,10 +21,7 @@ set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 
 # The functional ports get the tester's budget in shift as well, as in the
 # shift view, so that hold repair sees their paths on the scan_clk trees.
-# The reset ports are left out: their only timed paths end at the first
-# synchronizer stages, which capture nothing in shift, and the functional
-# 1 ns bound there would meet the tester's 3 ns.
-set functional_inputs [get_ports {smp_data[*] smp_valid axis_tready acq_arm acq_stop
+set functional_inputs [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n smp_data[*] smp_valid axis_tready acq_arm acq_stop
   axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
   axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set functional_outputs [get_ports {trg_pulse trg_index[*] trg_tag[*]
@@ -54,5 +51,12 @@ foreach pin [all_registers -data_pins] {
     lappend bypass_ends $pin
   }
 }
-set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -to $bypass_ends
-set_false_path -from [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}] -to [all_outputs]
+set functional_clocks [get_clocks {smp_clk core_clk cfg_clk rd_clk}]
+set reset_ports [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}]
+set_false_path -from $functional_clocks -through $reset_ports -to $bypass_ends
+set_false_path -from $functional_clocks -through $reset_ports -to [all_outputs]
+
+# In shift the first synchronizer stages capture nothing, and the shift view
+# takes them out of hold. The functional 1 ns bound to them would meet the
+# tester's 3 ns.
+set_false_path -from [get_clocks scan_clk] -through $reset_ports -to $reset_first

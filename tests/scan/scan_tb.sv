@@ -8,7 +8,7 @@ module scan_tb;
   localparam int WINDOW = 192;
   localparam int CYCLES = LONGEST + WINDOW + 8;
 
-  // shift mode, functional inputs quiet and resets inactive
+  // shift mode
   logic         smp_clk = 1'b0;
   logic         smp_rst_n = 1'b1;
   logic [255:0] smp_data = '0;
@@ -57,6 +57,22 @@ module scan_tb;
   bit stimulus [CHAINS][CYCLES];
   bit response [CHAINS][CYCLES];
 
+  // Functional inputs and resets change in every shift cycle. With scan_en
+  // at 1 no flop may capture D, which the shift constraints rely on where
+  // they take data pins out of hold.
+  task automatic scramble_inputs();
+    for (int word = 0; word < 8; word++) begin
+      smp_data[word*32 +: 32] = $urandom;
+    end
+    {smp_valid, axis_tready, acq_arm, acq_stop} = 4'($urandom);
+    {smp_rst_n, core_rst_n, cfg_rst_n, rd_rst_n} = 4'($urandom);
+    {axil_awvalid, axil_wvalid, axil_bready, axil_arvalid, axil_rready} = 5'($urandom);
+    axil_awaddr = 12'($urandom);
+    axil_araddr = 12'($urandom);
+    axil_wdata = $urandom;
+    axil_wstrb = 4'($urandom);
+  endtask
+
   // first delay and polarity at which the output repeats the input
   function automatic void find_delay(input int chain, output int delay, output int polarity);
     delay = -1;
@@ -102,6 +118,7 @@ module scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = stimulus[chain][cycle];
       end
+      scramble_inputs();
       #(PERIOD / 4);
     end
 
