@@ -937,8 +937,8 @@ internal power, and the sign-off command adds the 1.5 mW to it, so the bank row 
 bank's width. With the first grid (M7 straps every 21.6 um, M8 and M9 straps 1.6 um wide every 21.6 um, feed
 points between the M8 straps), R1 dropped 9.78% on VDD and 8.17% on VSS. Most of that lay in the M9 segments
 between each feed point and the nearest M8 strap, and in the M6 runs to banks that had no M7 strap above them.
-An estimate on R1's placement and power with the present grid gave 1.75% on VDD and 2.01% on VSS (worst at the
-banks). These figures rest on the typical-only macro model and are estimates.
+With the present grid the sign-off command measured 1.72% on VDD and 1.99% on VSS in run R2, worst at the
+banks. These figures rest on the typical-only macro model.
 
 Vt and margins
 --------------

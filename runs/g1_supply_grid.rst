@@ -75,3 +75,12 @@ so they were left out. ``make grid-estimate`` on R1 with the committed grid and 
 points, each 2.0 um square, gave 1.72% on VDD and 1.99% on VSS. The remaining drop lies at the banks (8 to
 14 mV), inside the macros' own M5 straps and V4 and V5 cuts. All figures rest on the typical-only macro model.
 The next full run measures the grid at sign-off.
+
+Before the full run, the grid and the scan port buffers went through synthesis, floorplan and global placement
+in a scratch work area (T1). The floorplan check first failed there, since it did not follow the new buffer from
+the last gate to scan_out::
+
+   FAIL chains: chain 0 does not end on scan_out[0], chain 1 does not end on scan_out[1], ...
+
+It now follows buffers, and passed with 52.33% utilization and 16 chains of 605 to 606 flops. The early sign-off
+run on that placement passed. In run R2 the sign-off command measured 1.72% on VDD and 1.99% on VSS.

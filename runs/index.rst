@@ -97,7 +97,7 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not routed
      - not run
      - 52.33% utilization
-     - g1_supply_grid.rst
+     - g1_supply_grid.rst (last paragraph)
    * - C3
      - clock tree trials on R1's placement
      - clock tree
@@ -108,3 +108,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not run
      - as R1
      - c3_insertion_trials.rst
+   * - R2
+     - RTL of commit d11ac9b, flow of commit b344888, make signoff from a clean clone
+     - GDS, sign-off run, own checks, simulations, views
+     - +16.2 (func SS)
+     - 0
+     - func +7.7 (FF); shift -106.2 (SS), -27.8 with the shift constraints of d36aab6
+     - 0 (global route)
+     - 0 (router), sign-off drc passes
+     - 10,112.8 (standard cells)
+     - r2_clean_signoff.rst
