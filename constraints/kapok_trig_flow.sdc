@@ -21,7 +21,7 @@ set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 
 # The functional ports get the tester's budget in shift as well, as in the
 # shift view, so that hold repair sees their paths on the scan_clk trees.
-set functional_inputs [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n smp_data[*] smp_valid axis_tready acq_arm acq_stop
+set functional_inputs [get_ports {smp_data[*] smp_valid axis_tready acq_arm acq_stop
   axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid
   axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set functional_outputs [get_ports {trg_pulse trg_index[*] trg_tag[*]
@@ -40,23 +40,12 @@ set_false_path -from [get_ports scan_mode]
 set_output_delay {*}$tester -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
 
-# With scan_mode free the reset ports also reach every flop through the
-# synchronizer bypass, which only capture mode uses, and through it the
-# outputs that are decoded from synchronized resets (acq_ready and the
-# AXI4-Lite ready signals). Their functional paths end at the first
-# synchronizer stages, which keep the bound above.
-set bypass_ends {}
-foreach pin [all_registers -data_pins] {
-  if { ![string match *stage1_q* [get_full_name $pin]] } {
-    lappend bypass_ends $pin
-  }
-}
-set functional_clocks [get_clocks {smp_clk core_clk cfg_clk rd_clk}]
+# The flow times the reset ports on scan_clk alone, so that hold repair sees
+# their shift paths through the synchronizer bypass, which only shift uses
+# here. Their functional paths end at the first synchronizer stages, which
+# sign-off bounds at 1 ns, and in shift those stages capture nothing.
 set reset_ports [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}]
-set_false_path -from $functional_clocks -through $reset_ports -to $bypass_ends
-set_false_path -from $functional_clocks -through $reset_ports -to [all_outputs]
-
-# In shift the first synchronizer stages capture nothing, and the shift view
-# takes them out of hold. The functional 1 ns bound to them would meet the
-# tester's 3 ns.
-set_false_path -from [get_clocks scan_clk] -through $reset_ports -to $reset_first
+unset_input_delay $reset_ports
+set_input_delay {*}$tester -max 3000 $reset_ports
+set_input_delay {*}$tester -min 0 $reset_ports
+set_false_path -from $reset_ports -to $reset_first
