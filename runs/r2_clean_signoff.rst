@@ -66,8 +66,11 @@ changes every functional input and reset in each shift cycle and still finds eve
 ground for that exception; with scan_en held at 0 it loses every pattern. The slack check rerun on R2 with those
 constraints (``signoff run --only slack``) leaves -27.8 ps at SS on 31 endpoints and -30.4 ps at FF on 60, the
 AXI4-Lite input registers and the reset bypass into them, and the output hold misses above. The flow's
-constraints now give every functional port the tester's budget in shift and false-path the reset bypass only for
-the functional clocks (commits d36aab6 and 60dfd0b), so the next run repairs them.
+constraints now give every functional port the tester's budget in shift, the reset ports on scan_clk alone
+(commits d36aab6 and f179f7b), so the next run repairs them. A first form of the reset change (commit 60dfd0b)
+qualified the bypass false paths by clock, through the reset ports. With it the constraint reload after the
+clock tree ran for over half an hour, the process sitting in OpenSTA's exception tags, each of which sorts the
+list of bypass endpoints when it is printed, so that run was stopped.
 
 The sign-off command's verdict::
 

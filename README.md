@@ -29,7 +29,7 @@ and 55.32% in R2's final layout.
 
 Layout and sign-off figures come from run R2 (RTL of commit `d11ac9b`, flow of commit `b344888`,
 `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`, which also wrote runs/signoff.csv). The shift-mode slack
-after the constraint changes of commits `d36aab6` and `60dfd0b` comes from `signoff run --only slack` on R2's
+after the shift constraint change of commit `d36aab6` comes from `signoff run --only slack` on R2's
 database. Bench figures come from the same sign-off run.
 
 | target | specification | measured | source |
@@ -72,7 +72,7 @@ Closed:
 Open, and known weak:
 - Hold in shift mode misses at the AXI4-Lite input registers, the reset bypass into them and 60 outputs. The
   flow's constraints of R2 gave the functional ports no shift budget, so the flow never repaired these paths;
-  commits `d36aab6` and `60dfd0b` add it for the next run. The message of commit `5962a64` described that budget,
+  commits `d36aab6` and `f179f7b` add it for the next run. The message of commit `5962a64` described that budget,
   but the constraint file was not part of that commit.
 - core_clk insertion is 388.3 ps at SS against 350 ps. The clock gates get a tree of their own from the tree
   builder, and every other branch is padded to its depth (runs/c3_insertion_trials.rst). Four of eighteen macro
