@@ -118,3 +118,23 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 0 (router), sign-off drc passes
      - 10,112.8 (standard cells)
      - r2_clean_signoff.rst
+   * - R3a
+     - flow of commit 60dfd0b
+     - stopped in the clock tree stage's constraint reload
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - r2_clean_signoff.rst
+   * - R3
+     - flow of commit f179f7b, clean clone, to global routing
+     - global route
+     - -0.63 (after the tree, estimated)
+     - not measured
+     - func +11.5 (flow view); shift -1.5 (FF, estimated)
+     - 0 (global route)
+     - not run
+     - not measured
+     - r2_clean_signoff.rst (last paragraph)

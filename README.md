@@ -80,8 +80,10 @@ Open, and known weak:
   clocks trail by 5.9 and 0.8 ps.
 - Five pins reach 321 ps of slew at SS against Liberty's 320 ps (sign-off electrical); the flow's repair now
   keeps a 5% slew margin, for the next run.
-- The next run (flow of commit `60dfd0b`) has not been routed. It was started to global routing at the end of
-  this round.
+- The next run has not been routed. Run R3, the flow of commit `f179f7b` from a clean clone, went to global
+  routing with no overflow. After its clock tree, with parasitics estimated from placement, shift hold reads
+  -1.5 ps at FF (3.5 ps in all) and +18.4 ps at SS with the sign-off shift constraints (`make report-timing
+  MODE=shift`), against -30.4 ps and -37.8 ps of input and output hold at FF in R2's sign-off.
 - Six mutants survive within the bars: the slicer's slot for the sixth bit position (no case ends a matching
   symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
   upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
