@@ -138,8 +138,8 @@ The views were written for SS, TT and FF, one corner per session.
 core_clk insertion grew by 19 ps over R1 and stays the open clock target; the trials of c3_insertion_trials.rst
 point at the clock gates' own tree. The hold buffers rose with the 12 ps margin, mostly on scan paths.
 
-R3, the flow of commit f179f7b from a clean clone (``make flow-grt FLOW_THREADS=8``), reloaded the constraints
-after the tree in seconds. It inserted 1,724 hold buffers after the tree and 156 after global routing, which
+R3, the flow of commit f179f7b from a clean clone (``make flow-grt FLOW_THREADS=8``), passed the constraint
+reload after the tree, and its whole clock tree stage took about 21 minutes. It inserted 1,724 hold buffers after the tree and 156 after global routing, which
 ended with no overflow. On its clock tree database, with parasitics estimated from placement, the shift view
 reads -1.5 ps of hold at FF (3.5 ps in all) and +18.4 ps at SS (``make report-timing MODE=shift``). It was not
 routed in this pass.
