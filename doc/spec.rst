@@ -968,10 +968,18 @@ rule of double spacing. The following steps of the flow's own clock-tree hooks s
      - reason
    * - root muxes resized to AO21x2 LVT before the tree
      - synthesis makes them AO21x1 RVT gates, 55 ps at SS, and each drives a whole tree
-   * - macro clock pins taken off their nets before the tree and given one BUFx12 each afterwards, driven from the
-       net one buffer above the nearest free leaf of their own clock
-     - a macro clock pin loads 25 fF, fifty flop clock pins. Left on the tree, the macros get a tree of their own that
-       arrives well ahead of their channel flops. On a leaf or a trunk net they slow every flop behind it
+   * - clock gates that drive more than 100 flops copied before the tree, one copy for each group of at most 100
+       flops by location, every copy on the gate's clock, enable and test enable
+     - the mask test's first-stage gate drove 801 flops through four buffer levels, which made it the slowest
+       branch of core_clk, and the tree builder padded every other branch to meet it
+   * - macro clock pins taken off their nets before the tree. Afterwards each pin gets a buffer of its own
+       (BUFx4f to BUFx24) beside the driver of a tree net zero to three levels above the free leaf nearest the
+       pin. The level and size are those that bring the pin 10 ps ahead of the mean clock arrival of the flops
+       that launch into the inputs it clocks, at SS with parasitics estimated from placement
+     - a macro clock pin loads 25 fF, fifty flop clock pins. Left on the tree, the macros get a tree of their own
+       that arrives well ahead of their channel flops. On a leaf or a trunk net they slow every flop behind it. The
+       10 ps lead lies in the middle of the planned 0 to 20 ps (see Macro pin hold budget), so routing can move it
+       either way
    * - delay buffers at the cfg_clk root until its mean arrival matches core_clk's at SS
      - the two are timed as one synchronous system, and the cfg_clk tree is a sixth of the size
    * - one clock gate for each histogram bank and a second gate for the mask test's first stage, in the RTL

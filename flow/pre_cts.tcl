@@ -14,3 +14,4 @@ foreach clock {smp_clk core_clk cfg_clk rd_clk} {
   $mux swapMaster $stronger_master
   puts "$clock root mux [$mux getName]: $master to $stronger"
 }
+source $::env(FLOW_DIR)/clock_gate_split.tcl
