@@ -138,3 +138,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not run
      - not measured
      - r2_clean_signoff.rst (last paragraph)
+   * - C4a, C4b
+     - clock tree trials on R3's placement: tuned macro clock buffers, then clock gate copies as well
+     - clock tree
+     - 0.0
+     - not measured
+     - func +6.5 (C4a), +11.1 (C4b) (flow view)
+     - not routed
+     - not run
+     - hold buffers 3.01% (C4b)
+     - c4_gate_copies_and_macro_leads.rst
