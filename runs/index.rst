@@ -129,15 +129,15 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not measured
      - r2_clean_signoff.rst
    * - R3
-     - flow of commit f179f7b, clean clone, to global routing
-     - global route
-     - -0.63 (after the tree, estimated)
-     - not measured
-     - func +11.5 (flow view); shift -1.5 (FF, estimated)
+     - flow of commit f179f7b, clean clone, make signoff continued from global routing
+     - GDS, sign-off run, own checks, simulations, views
+     - +17.0 (func SS)
+     - 0
+     - func +5.5 (FF); shift +0.5 (FF)
      - 0 (global route)
-     - not run
-     - not measured
-     - r2_clean_signoff.rst (last paragraph)
+     - 0 (router), sign-off drc passes
+     - 10,124.0 (standard cells)
+     - r3_shift_budgets.rst
    * - C4a, C4b
      - clock tree trials on R3's placement: tuned macro clock buffers, then clock gate copies as well
      - clock tree
