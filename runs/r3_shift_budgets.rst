@@ -81,6 +81,6 @@ their pending rows (shift hold, shift output hold, SS slew), and those rows are 
 in the clone. smp_clk insertion is 203.3 ps.
 
 Of the project's scripts, the hold buffers, SLVT, keep-out, scan simulation (16 chains of 605 and 606 flops,
-20 lockup latches, each chain's delay equal to its length) and the four-state simulations pass. ``make
+20 lockup latches, each chain's delay equal to its length), the four-state simulations and the views pass. ``make
 check-clocks`` fails on core_clk insertion and the macro leads, which run C4 (c4_gate_copies_and_macro_leads.rst)
 takes on.
