@@ -15,51 +15,53 @@ writes (`make picture`).
 
 ## Status
 
-The design is not signed off. Run R2 ran `make signoff` end to end from a clean clone of commit `b344888`: the
-flow from synthesis to GDS with no routing violation, the sign-off command, the project's own checks, the scan
-and four-state simulations and the hand-off views (runs/r2_clean_signoff.rst). Setup is met in every corner and
-hold in the functional mode. What is open stands in `signoff/pending` and in the list below. `N_INTERP` is 6,
+The design is not signed off. Run R3 ran `make signoff` on the flow of commit `f179f7b` (runs/r3_shift_budgets.rst):
+the sign-off command failed only on pending rows under which nothing failed any more, and those rows are gone.
+The one open item is the project's own clock check: core_clk insertion and the macro clock leads. Commit
+`a9f5f6d` changes the clock tree step for both, and run R4 of that commit is the next full run. `N_INTERP` is 6,
 the setting nearest the planned 50,000 cells (see the specification's interpolator count), so the highest data
 rate is 6 Gb/s.
 
 The RTL is frozen at commit `d11ac9b`. After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The outline is fixed at a die of 171.936 x 143.100 um and a core of 169.776 x 140.940 um, at
 52.95% utilization of the core less the keep-out at floorplan (R1, `flow/outline.tcl`), 52.33% after placement
-and 55.32% in R2's final layout.
+and 55.36% in R3's final layout.
 
-Layout and sign-off figures come from run R2 (RTL of commit `d11ac9b`, flow of commit `b344888`,
-`make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`, which also wrote runs/signoff.csv). The shift-mode slack
-after the shift constraint change of commit `d36aab6` comes from `signoff run --only slack` on R2's
-database. Bench figures come from the same sign-off run.
+Layout and sign-off figures come from run R3 (RTL of commit `d11ac9b`, flow of commit `f179f7b`,
+`make flow-grt FLOW_THREADS=8`, then `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` in the same clone, which
+also wrote runs/signoff.csv). Bench figures come from the same sign-off run. The clock tree figures of commit
+`a9f5f6d` come from trial C4b at the tree stage (runs/c4_gate_copies_and_macro_leads.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,881 in the final layout | sign-off size, `make check-vt` |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | func +16.2 ps (SS), +105.7 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift met | sign-off slack |
-| hold at SS, TT and FF | met | func +22.8 ps (SS), +15.5 ps (TT), +7.7 ps (FF); shift -27.8 ps at 31 endpoints (SS) and -30.4 ps at 60 (FF), outputs -43.2 ps at 60 (SS) (miss) | sign-off slack |
-| hold buffers by endpoint class | under 8% of cell area | 3.62%: crossing 0.00%, macro pin 1.09%, scan path 2.28%, other 0.25% | `make check-hold-buffers` |
-| core_clk insertion and skew | 350 ps, 80 ps | 388.3 ps (miss) with the port's driving cell and the 5% late derate, 54.5 ps, at SS | `make check-clocks` |
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 73,026 in the final layout | sign-off size, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +17.0 ps (SS), +103.7 ps (TT), +85.1 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift met | sign-off slack |
+| hold at SS, TT and FF | met | func +27.2 ps (SS), +15.3 ps (TT), +5.5 ps (FF); shift +27.2 ps (SS), +11.8 ps (TT), +0.5 ps (FF); output hold met | sign-off slack |
+| hold buffers by endpoint class | under 8% of cell area | 3.76%: crossing 0.02%, macro pin 1.03%, scan path 2.27%, other 0.44% | `make check-hold-buffers` |
+| core_clk insertion and skew | 350 ps, 80 ps | 386.7 ps (miss) with the port's driving cell and the 5% late derate, 55.4 ps, at SS; 352.9 ps and 41.4 ps at the tree stage of C4b, where R3 read 415.0 ps | `make check-clocks` |
 | smp_clk insertion | 350 ps | 203.3 ps at SS | `make check-clocks` |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
 | decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
-| SLVT share | 25% of cells at most | 7.15% | `make check-vt` |
+| SLVT share | 25% of cells at most | 7.09% | `make check-vt` |
 | static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.4 mW | sign-off ir and power |
 | starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
 | keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
 
-The sign-off command's run on R2 passed design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+The sign-off command's run on R3 passed design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, DRC, LVS, corners, parasitics, sdc,
-constrained, exceptions and goals. Slack and electrical fail, so the verdict is SIGNOFF FAIL. The lock check
-did not apply where the clone stood; `make function` runs it in CI. The ir, clocks and record checks failed in
-that run only on pending rows that no longer had a miss under them, and those rows are gone.
+constrained, exceptions, clocks and goals. Slack and electrical failed only on their pending rows, since nothing
+failed under them any more. The lock check did not apply where the clone stood; `make function` runs it in CI.
 
 Closed:
+- Hold in every mode and corner, including shift-mode hold at the ports, after the flow's constraints gave every
+  functional port the tester's shift budget (R3).
+- Slew: 304.2 ps at SS against 320 ps, with the flow's 5% slew margin (R3).
 - Static IR drop, after the grid above M6 was rebuilt (runs/g1_supply_grid.rst): M7 straps every 5.4 um, M8
   and M9 straps of 2.0 um every 10.8 um, and the bumps on M8 and M9 crossings.
 - `make signoff` from a clean checkout, end to end, in about three hours (R2).
-- The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.5% of
-  lines and 98.6% of branches covered, all in CI. `.ci/run` passed from a clean clone of commit e6eebb0 with an
-  empty HOME in 32 minutes, the mutants being the longest part (26 minutes beside the flow's 20).
+- The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.7% of
+  lines and 99.2% of branches covered (R3), all in CI. `.ci/run` passed from a clean clone of commit e6eebb0
+  with an empty HOME in 32 minutes, the mutants being the longest part (26 minutes beside the flow's 20).
 - Routing with no violation, the layout checks of the sign-off command, LVS by tracing (ASAP7 has no LVS deck),
   equivalence of the final netlist with the synthesized one, crossings and structure.
 - The scan ports each have a buffer, and the lockup latches sit on their own tree (clock slew passes).
@@ -70,20 +72,13 @@ Closed:
 - The hand-off views (`make views`) at SS, TT and FF, each written in a session of its own.
 
 Open, and known weak:
-- Hold in shift mode misses at the AXI4-Lite input registers, the reset bypass into them and 60 outputs. The
-  flow's constraints of R2 gave the functional ports no shift budget, so the flow never repaired these paths;
-  commits `d36aab6` and `f179f7b` add it for the next run. The message of commit `5962a64` described that budget,
-  but the constraint file was not part of that commit.
-- core_clk insertion is 388.3 ps at SS against 350 ps. The clock gates get a tree of their own from the tree
-  builder, and every other branch is padded to its depth (runs/c3_insertion_trials.rst). Four of eighteen macro
-  clock pins lie outside the planned 0 to 20 ps lead: the event macro leads by 41 and 44 ps, two bank write
-  clocks trail by 5.9 and 0.8 ps.
-- Five pins reach 321 ps of slew at SS against Liberty's 320 ps (sign-off electrical); the flow's repair now
-  keeps a 5% slew margin, for the next run.
-- The next run has not been routed. Run R3, the flow of commit `f179f7b` from a clean clone, went to global
-  routing with no overflow. After its clock tree, with parasitics estimated from placement, shift hold reads
-  -1.5 ps at FF (3.5 ps in all) and +18.4 ps at SS with the sign-off shift constraints (`make report-timing
-  MODE=shift`), against -30.4 ps and -37.8 ps of input and output hold at FF in R2's sign-off.
+- core_clk insertion is 386.7 ps at SS against 350 ps in R3, and five of eighteen macro clock pins lie outside
+  the planned 0 to 20 ps lead. The mask test's first-stage clock gate drove 801 flops through four buffer levels,
+  and the tree builder padded every other branch to it (runs/c4_gate_copies_and_macro_leads.rst). Commit
+  `a9f5f6d` copies every gate with more than 100 flops and tunes each macro clock buffer to a 10 ps lead. At
+  the tree stage this read 352.9 ps and every lead within 5.5 to 15.2 ps; routed tree figures have read about
+  25 ps below the tree stage's. It has not yet been through routing and sign-off.
+- Shift hold at FF has 0.5 ps of margin (scan_in[4] to its first flop).
 - Six mutants survive within the bars: the slicer's slot for the sixth bit position (no case ends a matching
   symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
   upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
