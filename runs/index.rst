@@ -148,3 +148,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not run
      - hold buffers 3.01% (C4b)
      - c4_gate_copies_and_macro_leads.rst
+   * - R4
+     - flow of commit a9f5f6d on R3's placement, make signoff from the clock tree on
+     - GDS, sign-off run, own checks, simulations, views
+     - +16.1 (func SS)
+     - 0
+     - func +7.9 (FF); shift -0.2 (FF, one endpoint)
+     - 0 (global route)
+     - 0 (router)
+     - 10,074.6 (standard cells)
+     - r4_gate_copies.rst
