@@ -8,42 +8,45 @@ eight register-file banks. It is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 
 
 ![final layout](runs/images/layout.png)
 
-The picture shows the routed design of run R2: the hatched south-west corner is the keep-out for the
+The picture shows the routed design of run R4: the hatched south-west corner is the keep-out for the
 sample-clock PLL's loop filter, the dark blocks are the nine SRAM macros, coloured cells are flops by unit and
 grey cells are logic. It is drawn by `scripts/layout_picture.py` from a cell list that `scripts/dump_cells.tcl`
 writes (`make picture`).
 
 ## Status
 
-The design is not signed off. Run R3 ran `make signoff` on the flow of commit `f179f7b` (runs/r3_shift_budgets.rst):
-the sign-off command failed only on pending rows under which nothing failed any more, and those rows are gone.
-The one open item is the project's own clock check: core_clk insertion and the macro clock leads. Commit
-`a9f5f6d` changes the clock tree step for both, and run R4 of that commit is the next full run. `N_INTERP` is 6,
-the setting nearest the planned 50,000 cells (see the specification's interpolator count), so the highest data
-rate is 6 Gb/s.
+The design is not signed off. Run R4 ran `make signoff` on the flow of commit `a9f5f6d` from the clock tree on,
+with R3's synthesis, floorplan and placement, whose inputs that commit leaves unchanged (runs/r4_gate_copies.rst).
+Its clock tree meets the insertion and skew targets. Three misses remain, each within a few picoseconds of its
+limit and each left for an ECO on the routed database: one shift-mode hold endpoint at FF, the slew of one
+placement-buffered net and one macro clock lead. Run R3 (runs/r3_shift_budgets.rst), on the flow of commit
+`f179f7b`, met hold and slew everywhere and missed only the clock targets. `N_INTERP` is 6, the setting nearest
+the planned 50,000 cells (see the specification's interpolator count), so the highest data rate is 6 Gb/s.
 
 The RTL is frozen at commit `d11ac9b`. After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The outline is fixed at a die of 171.936 x 143.100 um and a core of 169.776 x 140.940 um, at
 52.95% utilization of the core less the keep-out at floorplan (R1, `flow/outline.tcl`), 52.33% after placement
-and 55.36% in R3's final layout.
+and 55.15% in R4's final layout.
 
-Layout and sign-off figures come from run R3 (RTL of commit `d11ac9b`, flow of commit `f179f7b`,
-`make flow-grt FLOW_THREADS=8`, then `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` in the same clone, which
-also wrote runs/signoff.csv). Bench figures come from the same sign-off run. The clock tree figures of commit
-`a9f5f6d` come from trial C4b at the tree stage (runs/c4_gate_copies_and_macro_leads.rst).
+Layout and timing figures come from run R4 (RTL of commit `d11ac9b`, flow of commit `a9f5f6d`, `make signoff
+FLOW_THREADS=8 SIGNOFF_ARGS=--record` from the clock tree on, taken up again with `FLOW_THREADS=12` from global
+routing after the out-of-memory killer stopped the first detailed route). Bench, power and IR figures come from
+run R3's sign-off run, which also wrote runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 73,026 in the final layout | sign-off size, `make check-vt` |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | func +17.0 ps (SS), +103.7 ps (TT), +85.1 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift met | sign-off slack |
-| hold at SS, TT and FF | met | func +27.2 ps (SS), +15.3 ps (TT), +5.5 ps (FF); shift +27.2 ps (SS), +11.8 ps (TT), +0.5 ps (FF); output hold met | sign-off slack |
-| hold buffers by endpoint class | under 8% of cell area | 3.76%: crossing 0.02%, macro pin 1.03%, scan path 2.27%, other 0.44% | `make check-hold-buffers` |
-| core_clk insertion and skew | 350 ps, 80 ps | 386.7 ps (miss) with the port's driving cell and the 5% late derate, 55.4 ps, at SS; 352.9 ps and 41.4 ps at the tree stage of C4b, where R3 read 415.0 ps | `make check-clocks` |
-| smp_clk insertion | 350 ps | 203.3 ps at SS | `make check-clocks` |
-| trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
-| decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
-| SLVT share | 25% of cells at most | 7.09% | `make check-vt` |
-| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.4 mW | sign-off ir and power |
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,410 in the final layout | sign-off size, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +16.1 ps (SS), +105.9 ps (TT), +87.1 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift met | sign-off slack |
+| hold at SS, TT and FF | met | func +23.4 ps (SS), +14.6 ps (TT), +7.9 ps (FF); shift +23.4 ps (SS), +12.3 ps (TT), -0.2 ps at one endpoint (FF, miss); output hold met | sign-off slack |
+| hold buffers by endpoint class | under 8% of cell area | 3.13%: crossing 0.02%, macro pin 0.84%, scan path 1.92%, other 0.35% | `make check-hold-buffers` |
+| core_clk insertion and skew | 350 ps, 80 ps | 334.6 ps, 38.4 ps at SS, with the port's driving cell and the 5% late derate | `make check-clocks` |
+| macro clock lead over launching flops | 0 to 20 ps (plan) | 17 of 18 pins from 2.8 to 18.9 ps; bank 0 wclk -1.7 ps (miss) | `make check-clocks` |
+| smp_clk insertion | 350 ps | 204.2 ps at SS | `make check-clocks` |
+| slew | Liberty's 320 ps | 340.4 ps on 32 pins at SS, 355.0 ps on 57 at FF, all on one net (miss) | sign-off electrical |
+| trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload (R3) |
+| decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload (R3) |
+| SLVT share | 25% of cells at most | 7.13% | `make check-vt` |
+| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.4 mW | sign-off ir and power (R3) |
 | starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
 | keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
 
@@ -52,10 +55,13 @@ structure, crossings, placement, macros, grid, routing, power, ir, DRC, LVS, cor
 constrained, exceptions, clocks and goals. Slack and electrical failed only on their pending rows, since nothing
 failed under them any more. The lock check did not apply where the clone stood; `make function` runs it in CI.
 
+The sign-off command's run on R4 was still going when these figures were written. Slack and electrical fail on
+the misses above; placement, size, structure, grid, design, parasitics, corners, crossings, LVS and equiv pass.
+
 Closed:
-- Hold in every mode and corner, including shift-mode hold at the ports, after the flow's constraints gave every
-  functional port the tester's shift budget (R3).
-- Slew: 304.2 ps at SS against 320 ps, with the flow's 5% slew margin (R3).
+- Shift-mode hold at the ports, after the flow's constraints gave every functional port the tester's shift
+  budget: R3 met hold in every mode and corner, where R2 missed by up to 106 ps.
+- core_clk insertion and skew (R4).
 - Static IR drop, after the grid above M6 was rebuilt (runs/g1_supply_grid.rst): M7 straps every 5.4 um, M8
   and M9 straps of 2.0 um every 10.8 um, and the bumps on M8 and M9 crossings.
 - `make signoff` from a clean checkout, end to end, in about three hours (R2).
@@ -72,13 +78,15 @@ Closed:
 - The hand-off views (`make views`) at SS, TT and FF, each written in a session of its own.
 
 Open, and known weak:
-- core_clk insertion is 386.7 ps at SS against 350 ps in R3, and five of eighteen macro clock pins lie outside
-  the planned 0 to 20 ps lead. The mask test's first-stage clock gate drove 801 flops through four buffer levels,
-  and the tree builder padded every other branch to it (runs/c4_gate_copies_and_macro_leads.rst). Commit
-  `a9f5f6d` copies every gate with more than 100 flops and tunes each macro clock buffer to a 10 ps lead. At
-  the tree stage this read 352.9 ps and every lead within 5.5 to 15.2 ps; routed tree figures have read about
-  25 ps below the tree stage's. It has not yet been through routing and sign-off.
-- Shift hold at FF has 0.5 ps of margin (scan_in[4] to its first flop).
+- Shift hold at FF misses by 0.2 ps at one endpoint (scan_in[5] to u_csr.lane_slot[20]), a path that had 0.5 ps in
+  R3. The flow's hold repair judges it on estimated wires.
+- Slew reaches 340.4 ps at SS on 32 pins of net7327, which a placement buffer drives into 105 mask-test gate
+  inputs about 20 um away. The same net read up to 312 ps in R3 on the same placement.
+- One macro clock pin, bank 0 wclk, trails its launching flops by 1.7 ps against the planned 0 to 20 ps lead. The
+  tree step aims each pin at a 10 ps lead on estimated wires, and routing moved this one by 12 ps.
+- These three are left for an ECO on the routed database with extracted parasitics, which is not written yet.
+- core_clk insertion was 386.7 ps in R3 and is 334.6 ps in R4, after every clock gate with more than 100 flops
+  was copied by location before the tree (runs/c4_gate_copies_and_macro_leads.rst).
 - Six mutants survive within the bars: the slicer's slot for the sixth bit position (no case ends a matching
   symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
   upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
