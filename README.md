@@ -30,8 +30,8 @@ and 55.15% in R4's final layout.
 
 Layout and timing figures come from run R4 (RTL of commit `d11ac9b`, flow of commit `a9f5f6d`, `make signoff
 FLOW_THREADS=8 SIGNOFF_ARGS=--record` from the clock tree on, taken up again with `FLOW_THREADS=12` from global
-routing after the out-of-memory killer stopped the first detailed route). Bench, power and IR figures come from
-run R3's sign-off run, which also wrote runs/signoff.csv.
+routing after the out-of-memory killer stopped the first detailed route). The sign-off run of R4 wrote
+runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -43,10 +43,10 @@ run R3's sign-off run, which also wrote runs/signoff.csv.
 | macro clock lead over launching flops | 0 to 20 ps (plan) | 17 of 18 pins from 2.8 to 18.9 ps; bank 0 wclk -1.7 ps (miss) | `make check-clocks` |
 | smp_clk insertion | 350 ps | 204.2 ps at SS | `make check-clocks` |
 | slew | Liberty's 320 ps | 340.4 ps on 32 pins at SS, 355.0 ps on 57 at FF, all on one net (miss) | sign-off electrical |
-| trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload (R3) |
-| decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload (R3) |
+| trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
+| decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
 | SLVT share | 25% of cells at most | 7.13% | `make check-vt` |
-| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.4 mW | sign-off ir and power (R3) |
+| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.6 mW | sign-off ir and power |
 | starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
 | keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
 
@@ -55,8 +55,9 @@ structure, crossings, placement, macros, grid, routing, power, ir, DRC, LVS, cor
 constrained, exceptions, clocks and goals. Slack and electrical failed only on their pending rows, since nothing
 failed under them any more. The lock check did not apply where the clone stood; `make function` runs it in CI.
 
-The sign-off command's run on R4 was still going when these figures were written. Slack and electrical fail on
-the misses above; placement, size, structure, grid, design, parasitics, corners, crossings, LVS and equiv pass.
+The sign-off command's run on R4 (SIGNOFF FAIL) passed the same 25 checks, with IR drop 1.72% on VDD and 1.99%
+on VSS at 86.6 mW. Slack and electrical fail on the misses above. When this was written, the project's own
+scripts after it (simulations and views) were still running on R4; on R3 they all passed.
 
 Closed:
 - Shift-mode hold at the ports, after the flow's constraints gave every functional port the tester's shift
