@@ -80,3 +80,11 @@ TT and FF, so the routing of R4 lengthened a net that was already near the limit
 routing, with its 5% margin, judged it on estimated wires. The shift hold miss is the scan input path that had
 0.5 ps in R3. Both are left for an ECO on the routed database (repair_design and hold repair with extracted
 parasitics), and stand in signoff/pending with these figures.
+
+The sign-off command (SIGNOFF FAIL) passed 25 checks: design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing, power (86.6 mW), ir (1.72% VDD, 1.99% VSS), drc,
+lvs, corners, parasitics, sdc, constrained, exceptions, clocks and goals. Slack and electrical fail on the misses
+above. equiv, rtl, structure and crossings hold with the copied clock gates. Of the project's scripts, hold
+buffers, SLVT (7.13%) and keep-out (utilization 55.15%) pass and check-clocks fails on the one macro lead, all
+run beside the sign-off command; the scan and four-state simulations and the views were still running when this
+record was written.
