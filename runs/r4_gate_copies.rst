@@ -86,5 +86,7 @@ rtl, structure, crossings, placement, macros, grid, routing, power (86.6 mW), ir
 lvs, corners, parasitics, sdc, constrained, exceptions, clocks and goals. Slack and electrical fail on the misses
 above. equiv, rtl, structure and crossings hold with the copied clock gates. Of the project's scripts, hold
 buffers, SLVT (7.13%) and keep-out (utilization 55.15%) pass and check-clocks fails on the one macro lead, all
-run beside the sign-off command; the scan and four-state simulations and the views were still running when this
-record was written.
+run beside the sign-off command. ``make scan-sim`` passed on the final netlist (16 chains of 605 and 606 flops,
+each chain's delay equal to its length) and the RTL four-state simulation passed. The four-state simulation of
+the synthesized netlist and the views were still running when this record was written; both passed in R3 on the
+same synthesized netlist and flow of views.

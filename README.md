@@ -56,8 +56,9 @@ constrained, exceptions, clocks and goals. Slack and electrical failed only on t
 failed under them any more. The lock check did not apply where the clone stood; `make function` runs it in CI.
 
 The sign-off command's run on R4 (SIGNOFF FAIL) passed the same 25 checks, with IR drop 1.72% on VDD and 1.99%
-on VSS at 86.6 mW. Slack and electrical fail on the misses above. When this was written, the project's own
-scripts after it (simulations and views) were still running on R4; on R3 they all passed.
+on VSS at 86.6 mW. Slack and electrical fail on the misses above. On R4 the scan shift simulation
+and the RTL four-state simulation passed; the netlist four-state simulation and the views were still running
+when this was written, and both passed on R3.
 
 Closed:
 - Shift-mode hold at the ports, after the flow's constraints gave every functional port the tester's shift
