@@ -9,17 +9,21 @@ SIGNOFF_CONFIG := signoff/kapok_trig.toml
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 FLOW_WORK ?= $(CURDIR)/build/orfs
 FLOW_THREADS ?= 8
-RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
+# the signed-off database comes from the ECO on the routed one
+RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/eco
 
-include flow/flow.mk
+include flow/flow.mk flow/eco.mk
+# chains are flushed through the netlist after the ECO
+SCAN_NETLIST = $(RESULTS)/6_final.v
 -include scripts/checks.mk scripts/sims.mk scripts/views.mk
 
 .PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture clean
-.PHONY: cts route final signoff report-timing grid-estimate
+.PHONY: cts route final eco signoff report-timing grid-estimate
 
 # The database that integration checks read: global placement with the
 # chains stitched. Resizing and legalization follow in the full flow.
-PLACED ?= $(RESULTS)/3_3_place_gp.odb
+PLACED ?= $(BASE_RESULTS)/3_3_place_gp.odb
 
 # continuous integration: the test command of the README
 ci:
@@ -52,17 +56,18 @@ check-floorplan: place
 
 # timing, vt mix and cell count of the placed design
 report-placed: flow-place
-	PLACED_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit -no_splash scripts/report_placed.tcl
+	PLACED_ODB=$(BASE_RESULTS)/3_place.odb openroad -no_init -exit -no_splash scripts/report_placed.tcl
 
 # the README's picture of the final layout
-picture: final
+picture: eco
 	PLACED_ODB=$(RESULTS)/6_final.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
-	python3 scripts/layout_picture.py build/cells.txt runs/images/layout.png
+	/usr/bin/python3 scripts/layout_picture.py build/cells.txt runs/images/layout.png
 
 # clock trees, routing, fill and GDS
 cts: flow-cts
 route: flow-route
 final: flow-final
+eco: flow-eco
 
 # slack of a stage's database at one corner and mode
 TIMING_DB ?= $(RESULTS)/6_final.odb
@@ -87,7 +92,7 @@ grid-estimate:
 # Sign-off: the whole build from a clean checkout to GDS, every check of the
 # sign-off command, then the project's own checks. Each part runs even when
 # an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: final
+signoff: eco
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

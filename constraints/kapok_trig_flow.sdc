@@ -15,7 +15,31 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # each clock mux passes either its functional clock or scan_clk, never both
 set_clock_groups -physically_exclusive -group scan_clk -group {smp_clk core_clk cfg_clk rd_clk}
 
-set tester [at_mean_arrival scan_clk]
+# Sign-off times each corner in a session of its own and takes the register
+# nearest the mean arrival at that corner. The shift budgets matter for hold
+# alone, so the flow takes the register that sign-off takes at the fast
+# corner. The one nearest the mean at both corners at once sat 9 ps later
+# there, and hold repair on the scan ports fell short by as much.
+proc fast_corner_arrival { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict exists $means fast] } {
+    return [at_mean_arrival $clock]
+  }
+  set mean [dict get $means fast]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { [dict exists $rising $name fast] } {
+      lappend ranked [list [expr { abs([dict get $rising $name fast] - $mean) }] [sta::get_full_name $pin] $pin]
+    }
+  }
+  if { [llength $ranked] == 0 } {
+    error "fast_corner_arrival: no register takes a rising edge of $name"
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  return [list -clock $name -reference_pin $pin]
+}
+set tester [fast_corner_arrival scan_clk]
 set_input_delay {*}$tester -max 3000 [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 

@@ -59,7 +59,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
-# Liberty's 320 ps slew limit was missed by 1 ps at five pins after routing
-export SLEW_MARGIN = 5
+# Routing took a placement buffer's slew to 340 ps, over the 304 ps that a 5%
+# margin held it to on estimated wires. The buffer drove 105 mask-test inputs
+# of one configuration bit, spread over 20 um, and such long nets need 20% on
+# the estimate to stay 5% under Liberty's 320 ps once extracted.
+export SLEW_MARGIN = 20
 # report_checks through the clock muxes ahead of the reference pins does not end
 export SKIP_REPORT_METRICS = 1

@@ -2,19 +2,42 @@ read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set out [open $::env(CELLS_OUT) w]
 set units [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-puts $out "DIE [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]"
 
-# the keep-out is the placement blockage in the south-west corner
-set keepout "0 0 0 0"
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set keepout "[expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]"
+proc microns {box} {
+  global units
+  return [format "%.3f %.3f %.3f %.3f" \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
 }
-puts $out "KEEPOUT $keepout"
+
+puts $out "DIE [microns [$block getDieArea]]"
+
+# keep-out
+foreach blockage [$block getBlockages] {
+  puts $out "BLOCKAGE [microns [$blockage getBBox]]"
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  puts $out "OBSTRUCTION [[$box getTechLayer] getName] [microns $box]"
+}
+
+# ports, with clock ports found by the type of their net
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set kind [$bterm getSigType]
+  } else {
+    set kind [$net getSigType]
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "PIN [$bterm getName] [$bterm getIoType] $kind [[$box getTechLayer] getName] [microns $box]"
+    }
+  }
+}
 
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  puts $out "[$inst getName] [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]"
+  set master [$inst getMaster]
+  puts $out "INST [$inst getName] [$master getName] [$master getType] [microns [$inst getBBox]]"
 }
 close $out

@@ -6,8 +6,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/orfs/results/asap7/kapok_trig/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/kapok_trig/base/6_final.odb"
-gds = "build/orfs/results/asap7/kapok_trig/base/6_final.gds"
+odb = "build/orfs/results/asap7/kapok_trig/eco/6_final.odb"
+gds = "build/orfs/results/asap7/kapok_trig/eco/6_final.gds"
 
 [[mode]]
 name = "func"

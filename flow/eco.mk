@@ -1,0 +1,39 @@
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/kapok_trig/eco
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/config.mk \
+  flow/hold_cells.tcl flow/layer_rc.tcl flow/macro_clock_buffers.tcl $(wildcard constraints/*.sdc)
+
+# The ECO is a variant of the flow that starts from the routed database and
+# writes its own results, so that the routed database is kept. Each step is
+# an openroad session of its own, so that the detailed route runs without
+# the timing data in memory.
+FLOW_MAKE_ECO = $(FLOW_MAKE_PNR) FLOW_VARIANT=eco
+ECO_RUN = TMPDIR=/tmp $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(FLOW_RESULTS)
+
+# repair targets on extracted wires
+export ECO_SLEW_MARGIN = 5
+export ECO_HOLD_MARGIN = 6
+# macro clock leads retuned outside this window, toward the 10 ps target
+export ECO_LEAD_MIN = 3
+export ECO_LEAD_MAX = 17
+
+.PHONY: flow-eco
+
+# The flow's own make decides what to rebuild up to its final database, so
+# the ECO's results are checked against it in a second make. The report
+# step's log stands for the ECO's results, whose names the views also use.
+flow-eco: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LOGS)/6_0_eco_report.log
+
+# repair and placement, then routing
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
+	rm -f $@ $(ECO_RESULTS)/6_0_eco_repair.odb $(ECO_LOGS)/6_0_eco_*.log
+	$(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_0_eco_repair
+	$(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_0_eco_route || { rm -f $@; exit 1; }
+
+# final report, netlist, parasitics and GDS, then the timing after the ECO
+$(ECO_LOGS)/6_0_eco_report.log: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $@ $(ECO_RESULTS)/6_final.gds
+	TMPDIR=/tmp $(FLOW_MAKE_ECO) do-6_report do-gds
+	$(ECO_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
+	@-grep -hs '^eco:' $(addprefix $(ECO_LOGS)/6_0_eco_,repair.log route.log report.log)

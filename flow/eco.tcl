@@ -1,0 +1,387 @@
+set step_start [clock milliseconds]
+
+proc step_done { name } {
+  set now [clock milliseconds]
+  set peak [exec awk {/VmHWM/ { print int($2 / 1024) }} /proc/[pid]/status]
+  puts [format "eco: %s %s took %.1f s, peak memory %d MB" $::env(ECO_STEP) $name \
+    [expr { ($now - $::step_start) / 1000.0 }] $peak]
+  set ::step_start $now
+}
+
+proc read_text { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# both corners with the extracted parasitics, and port budgets that follow
+# the built tree
+proc load_timing { db spef } {
+  source $::env(PLATFORM_TCL)
+  suppress_message STA 1111
+  suppress_message STA 1212
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  source $::env(LAYER_PARASITICS_FILE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_state { label } {
+  foreach corner $::env(CORNERS) {
+    set fields {}
+    foreach {check min_max} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+      lappend fields [format "%s %.1f ps on %d endpoints" $check \
+        [expr { [worst_slack -$min_max -corner $corner] }] [llength $paths]]
+    }
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $::env(OBJECTS_DIR)/eco_limits.rpt
+    set limits [regexp -all {VIOLATED} [read_text $::env(OBJECTS_DIR)/eco_limits.rpt]]
+    puts "eco: $label $corner: [join $fields {, }], $limits slew or capacitance misses"
+  }
+  report_slew_peak $label
+}
+
+# the worst slew at each corner against Liberty's limit
+proc report_slew_peak { label } {
+  foreach corner $::env(CORNERS) {
+    puts "eco: $label $corner: worst slew"
+    report_check_types -max_slew -corner $corner -digits 1
+  }
+}
+
+# standard cells by name, fillers aside
+proc cell_masters { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE_SPACER" } {
+      dict set masters [$inst getName] [$master getName]
+    }
+  }
+  return $masters
+}
+
+# each signal net's pins with their cell, place and orientation
+proc net_pins { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# macro clock pins and their buffers, as the tree step left them
+proc macro_clock_entries { } {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match macro_clock_buffer_* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        lappend entries [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inst]
+      }
+    }
+  }
+  return $entries
+}
+
+proc macro_lead { pin_path } {
+  return [expr { [launch_mean $pin_path] - [get_property [get_pins $pin_path] arrival_max_rise] }]
+}
+
+# Routing moved some macro clock leads by up to 10 ps from the tree step's
+# estimate. A pin outside the retune window gets the buffer size that puts
+# its extracted lead nearest the target, on the functional clocks alone.
+proc retune_macro_clock_buffers { } {
+  set_case_analysis 0 [get_ports scan_mode]
+  set changed 0
+  foreach entry [macro_clock_entries] {
+    lassign $entry pin_path buffer
+    set lead [macro_lead $pin_path]
+    set first [[$buffer getMaster] getName]
+    if { $lead >= $::env(ECO_LEAD_MIN) && $lead <= $::env(ECO_LEAD_MAX) } {
+      puts [format "eco: %s leads by %.1f ps with %s, kept" $pin_path $lead $first]
+      continue
+    }
+    set best [list [expr { abs($lead - $::macro_lead_target_ps) }] $first $lead]
+    foreach size $::macro_buffer_sizes {
+      set master_name ${size}_ASAP7_75t_L
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      set lead_now [macro_lead $pin_path]
+      if { abs($lead_now - $::macro_lead_target_ps) < [lindex $best 0] } {
+        set best [list [expr { abs($lead_now - $::macro_lead_target_ps) }] $master_name $lead_now]
+      }
+    }
+    lassign $best error master_name lead_now
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    puts [format "eco: %s leads by %.1f ps with %s, now %.1f ps with %s" $pin_path $lead $first \
+      [macro_lead $pin_path] $master_name]
+    if { $master_name ne $first } {
+      incr changed
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $changed
+}
+
+# Kept nets whose M1 or M2 shapes or vias lie over a pin of a new or resized
+# cell are routed again: a kept M2 wire across a new buffer's input pin left
+# a short that the router could not clear.
+proc nets_over_pins { changed skip } {
+  set block [ord::get_db_block]
+  set tile 2000
+  set boxes {}
+  dict for {name -} $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set bounds [list [expr { [$box xMin] - 50 }] [expr { [$box yMin] - 50 }] \
+        [expr { [$box xMax] + 50 }] [expr { [$box yMax] + 50 }]]
+      lassign $bounds x0 y0 x1 y1
+      for {set i [expr { $x0 / $tile }]} {$i <= $x1 / $tile} {incr i} {
+        for {set j [expr { $y0 / $tile }]} {$j <= $y1 / $tile} {incr j} {
+          dict lappend boxes $i,$j $bounds
+        }
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    set hit 0
+    $paths begin [$net getWire]
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set i [expr { $x0 / $tile }]} {!$hit && $i <= $x1 / $tile} {incr i} {
+          for {set j [expr { $y0 / $tile }]} {!$hit && $j <= $y1 / $tile} {incr j} {
+            if { ![dict exists $boxes $i,$j] } {
+              continue
+            }
+            foreach bounds [dict get $boxes $i,$j] {
+              lassign $bounds bx0 by0 bx1 by1
+              if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $hit } {
+      dict set found [$net getName] 1
+    }
+  }
+  return $found
+}
+
+proc route_arguments { } {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1]
+  foreach {variable flag} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+      lappend arguments $flag $::env($variable)
+    }
+  }
+  return $arguments
+}
+
+if { $::env(ECO_STEP) eq "repair" } {
+  set source_dir $::env(ECO_SOURCE)
+  load_timing $source_dir/6_final.odb $source_dir/6_final.spef
+  set block [ord::get_db_block]
+  step_done load
+
+  report_state before
+  set drc_report [string map {/results/ /reports/} $source_dir]/5_route_drc.rpt
+  puts "eco: before: [regexp -all {violation type:} [read_text $drc_report]] routing violations in $drc_report"
+  step_done timing
+
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  remove_fillers
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+
+  source $::env(FLOW_DIR)/macro_clock_buffers.tcl
+  set retuned [retune_macro_clock_buffers]
+  step_done macro_clocks
+
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_DIR)/hold_cells.tcl
+  # The global router keeps the nets that have wires, so here it only sets
+  # up its grid for the nets that the repairs make.
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+  step_done global_route
+
+  # Nets that a repair touches are estimated from placement, and the rest
+  # keep their extracted parasitics. Without global routes of the routed
+  # nets repair_design stops at RSZ-0074, so it builds from Steiner trees.
+  est::set_parasitics_src placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  if { [worst_slack -max] < 0 } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  step_done repair
+
+  # only new and resized cells move
+  set masters_after [cell_masters]
+  set changed {}
+  dict for {name master} $masters_after {
+    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
+      dict set changed $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set overlaps [check_placement -verbose]
+  if { $overlaps > 0 } {
+    utl::error FLW 781 "$overlaps placement violations after the ECO's detailed placement"
+  }
+  step_done placement
+
+  # every net whose pins changed or moved is routed again
+  set rerouted {}
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      dict set rerouted $name 1
+    }
+  }
+  set crossing [nets_over_pins $changed $rerouted]
+  set rerouted [dict merge $rerouted $crossing]
+  dict for {name -} $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  puts "eco: [dict size $changed] cells new or resized ($retuned macro clock buffers),\
+ [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over those cells' pins"
+  set added {}
+  set resized {}
+  dict for {name master} $masters_after {
+    if { ![dict exists $masters_before $name] } {
+      dict incr added $master
+    } elseif { [dict get $masters_before $name] ne $master } {
+      dict incr resized "[dict get $masters_before $name] to $master"
+    }
+  }
+  dict for {master count} $added {
+    puts "eco: added $count $master"
+  }
+  dict for {change count} $resized {
+    puts "eco: resized $count $change"
+  }
+  write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+  step_done write
+} elseif { $::env(ECO_STEP) eq "route" } {
+  read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+  set_thread_count $::env(NUM_CORES)
+  step_done load
+
+  detailed_route {*}[route_arguments]
+  set violations [drt::detailed_route_num_drvs]
+  step_done detailed_route
+  if { $violations > 0 } {
+    utl::error FLW 782 "$violations routing violations after the ECO's detailed route"
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 783 "unrouted nets after the ECO's detailed route"
+  }
+  puts "eco: after: 0 routing violations"
+
+  # The kit has no diode cell, so a violation here has no repair.
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log] } {
+    utl::error FLW 784 "antenna violations after the ECO's detailed route"
+  }
+  filler_placement $::env(FILL_CELLS)
+  set overlaps [check_placement -verbose]
+  if { $overlaps > 0 } {
+    utl::error FLW 785 "$overlaps placement violations after filler placement"
+  }
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  step_done finish
+} elseif { $::env(ECO_STEP) eq "report" } {
+  load_timing $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef
+  step_done load
+  report_state after
+  source $::env(FLOW_DIR)/macro_clock_buffers.tcl
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach entry [macro_clock_entries] {
+    lassign $entry pin_path buffer
+    puts [format "eco: after: %s leads by %.1f ps with %s" $pin_path [macro_lead $pin_path] \
+      [[$buffer getMaster] getName]]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  puts "eco: after: 20 worst shift hold endpoints at the fast corner"
+  report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end \
+    -path_group scan_clk
+  if { [worst_slack -min] < 0 || [worst_slack -max] < 0 } {
+    utl::warn FLW 786 "timing misses remain after the ECO"
+  }
+  step_done timing
+} else {
+  utl::error FLW 780 "ECO_STEP is $::env(ECO_STEP), not repair, route or report"
+}
