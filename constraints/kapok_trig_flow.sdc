@@ -18,8 +18,7 @@ set_clock_groups -physically_exclusive -group scan_clk -group {smp_clk core_clk 
 # Sign-off times each corner in a session of its own and takes the register
 # nearest the mean arrival at that corner. The shift budgets matter for hold
 # alone, so the flow takes the register that sign-off takes at the fast
-# corner. The one nearest the mean at both corners at once sat 9 ps later
-# there, and hold repair on the scan ports fell short by as much.
+# corner, which brings the two views within a picosecond at the ports.
 proc fast_corner_arrival { clock } {
   lassign [::clock_arrival::measure $clock] name pins means
   if { ![dict exists $means fast] } {
@@ -40,8 +39,16 @@ proc fast_corner_arrival { clock } {
   return [list -clock $name -reference_pin $pin]
 }
 set tester [fast_corner_arrival scan_clk]
+
+# The wires from the ports come out shorter than estimated. On the routed
+# block scan_in[5]'s port buffer drove 13.4 fF where global routing had
+# estimated 23.3 fF, and sign-off read its hold 12 ps worse than the flow's
+# last repair had left it. Hold repair on the tester's inputs therefore
+# aims 15 ps past the budget, until the ECO times the extracted wires.
+set tester_early [expr { [info exists ::extracted_wires] ? 0 : -15 }]
 set_input_delay {*}$tester -max 3000 [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$tester -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$tester -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$tester -min $tester_early [get_ports {scan_in[*]}]
 
 # The functional ports get the tester's budget in shift as well, as in the
 # shift view, so that hold repair sees their paths on the scan_clk trees.
@@ -53,7 +60,7 @@ set functional_outputs [get_ports {trg_pulse trg_index[*] trg_tag[*]
   axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
 set_input_delay {*}$tester -max 3000 -add_delay $functional_inputs
-set_input_delay {*}$tester -min 0 -add_delay $functional_inputs
+set_input_delay {*}$tester -min $tester_early -add_delay $functional_inputs
 set_output_delay {*}$tester -max 3000 -add_delay $functional_outputs
 set_output_delay {*}$tester -min 0 -add_delay $functional_outputs
 
@@ -71,5 +78,5 @@ set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
 set reset_ports [get_ports {smp_rst_n core_rst_n cfg_rst_n rd_rst_n}]
 unset_input_delay $reset_ports
 set_input_delay {*}$tester -max 3000 $reset_ports
-set_input_delay {*}$tester -min 0 $reset_ports
+set_input_delay {*}$tester -min $tester_early $reset_ports
 set_false_path -from $reset_ports -to $reset_first

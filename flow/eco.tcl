@@ -33,6 +33,7 @@ proc load_timing { db spef } {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
+  set ::extracted_wires 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
@@ -235,6 +236,117 @@ proc route_arguments { } {
   return $arguments
 }
 
+# Threshold flavours of one cell share its layout, so a swap between them
+# needs no new wiring.
+proc flavour_master { master flavour } {
+  if { ![regexp {^(.*_ASAP7_75t)_(L|R|SL)$} [$master getName] -> base current] } {
+    return ""
+  }
+  if { $current eq $flavour } {
+    return ""
+  }
+  set name ${base}_$flavour
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return ""
+    }
+  }
+  set other [[ord::get_db] findMaster $name]
+  if { $other eq "NULL" } {
+    return ""
+  }
+  return $other
+}
+
+# macro clock pins outside the planned lead, with the 1 ps that extraction
+# and sign-off may differ by
+proc lead_misses { } {
+  set misses {}
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach entry [macro_clock_entries] {
+    lassign $entry pin_path buffer
+    set lead [macro_lead $pin_path]
+    if { $lead < 1.0 || $lead > 19.0 } {
+      lappend misses [list $pin_path $buffer $lead]
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $misses
+}
+
+# A macro clock buffer outside the lead takes the flavour that puts the pin
+# nearest the 10 ps target.
+proc swap_macro_clock_flavours { } {
+  set swaps 0
+  set misses [lead_misses]
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach miss $misses {
+    lassign $miss pin_path buffer lead
+    set first [$buffer getMaster]
+    set best [list [expr { abs($lead - $::macro_lead_target_ps) }] $first $lead]
+    foreach flavour {L R SL} {
+      set other [flavour_master $first $flavour]
+      if { $other eq "" } {
+        continue
+      }
+      $buffer swapMaster $other
+      set lead_now [macro_lead $pin_path]
+      if { abs($lead_now - $::macro_lead_target_ps) < [lindex $best 0] } {
+        set best [list [expr { abs($lead_now - $::macro_lead_target_ps) }] $other $lead_now]
+      }
+      $buffer swapMaster $first
+    }
+    lassign $best error master lead_now
+    $buffer swapMaster $master
+    puts [format "eco: flavour: %s leads by %.1f ps with %s, %.1f ps with %s" $pin_path $lead \
+      [$first getName] [macro_lead $pin_path] [$master getName]]
+    if { $master ne $first } {
+      incr swaps
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $swaps
+}
+
+# drivers of nets whose slew misses the limit take the fastest flavour
+proc swap_slew_drivers { } {
+  report_check_types -max_slew -violators > $::env(OBJECTS_DIR)/eco_slew.rpt
+  set drivers {}
+  foreach line [split [read_text $::env(OBJECTS_DIR)/eco_slew.rpt] "\n"] {
+    if { [regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin eq "" } {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set swaps 0
+  dict for {name -} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set other [flavour_master [$inst getMaster] SL]
+    if { $other ne "" } {
+      puts "eco: flavour: slew driver $name [[$inst getMaster] getName] to [$other getName]"
+      $inst swapMaster $other
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
+# Pins that the router finds without an access point, from its messages in
+# this step's log
+proc pins_without_access { } {
+  set pins {}
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  foreach {- name} [regexp -all -inline {Pin (\S+) does not have access point} [read_text $log]] {
+    dict set pins $name 1
+  }
+  return [dict keys $pins]
+}
+
 if { $::env(ECO_STEP) eq "repair" } {
   set source_dir $::env(ECO_SOURCE)
   load_timing $source_dir/6_final.odb $source_dir/6_final.spef
@@ -247,11 +359,35 @@ if { $::env(ECO_STEP) eq "repair" } {
   step_done timing
 
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  source $::env(FLOW_DIR)/macro_clock_buffers.tcl
+
+  # Flavour swaps come first, since they leave the wiring as it is. A
+  # detailed route on the routed block takes over an hour. Hold is left to
+  # the repair below: flavour swaps found by the timer's paths aborted it
+  # in the setup slack of a port's input buffer.
+  set slew_limit [expr { 320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+  set_max_transition $slew_limit [current_design]
+  set flavour_swaps [swap_macro_clock_flavours]
+  incr flavour_swaps [swap_slew_drivers]
+  puts "eco: $flavour_swaps flavour swaps"
+  report_state flavours
+  set slew_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set leads_out [llength [lead_misses]]
+  set setup_worst [worst_slack -max]
+  set hold_worst [worst_slack -min]
+  puts [format "eco: left after the swaps: %d slew or capacitance misses, %d macro clock leads outside 1 to 19 ps,\
+ setup %.1f ps, hold %.1f ps" $slew_misses $leads_out $setup_worst $hold_worst]
+  step_done flavours
+  if { $slew_misses == 0 && $leads_out == 0 && $setup_worst >= 0 && $hold_worst >= 0 } {
+    puts "eco: no new cells are needed, and the wiring is kept"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    step_done write
+    exit
+  }
+
   remove_fillers
   set masters_before [cell_masters]
   set pins_before [net_pins]
-
-  source $::env(FLOW_DIR)/macro_clock_buffers.tcl
   set retuned [retune_macro_clock_buffers]
   step_done macro_clocks
 
@@ -267,7 +403,7 @@ if { $::env(ECO_STEP) eq "repair" } {
   # keep their extracted parasitics. Without global routes of the routed
   # nets repair_design stops at RSZ-0074, so it builds from Steiner trees.
   est::set_parasitics_src placement
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_design -verbose
   if { [worst_slack -max] < 0 } {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   }
@@ -336,11 +472,35 @@ if { $::env(ECO_STEP) eq "repair" } {
   write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
   step_done write
 } elseif { $::env(ECO_STEP) eq "route" } {
+  if { ![file exists $::env(RESULTS_DIR)/6_0_eco_repair.odb] && [file exists $::env(RESULTS_DIR)/6_1_fill.odb] } {
+    puts "eco: the repair step kept the wiring, so nothing is routed"
+    exit
+  }
   read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
-  set_thread_count $::env(NUM_CORES)
+  set block [ord::get_db_block]
   step_done load
 
-  detailed_route {*}[route_arguments]
+  # The router can stop at a pin of a kept net that has no access point
+  # (DRT-1231). That net's wires are destroyed and the route is run again.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}[route_arguments] } message] } {
+      break
+    }
+    set pins [pins_without_access]
+    if { ![string match *DRT-1231* $message] || $attempt >= 3 || [llength $pins] == 0 } {
+      error $message
+    }
+    foreach pin_name $pins {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+      puts "eco: $pin_name has no access point, net [$net getName] is routed again"
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    step_done "detailed_route attempt $attempt"
+  }
   set violations [drt::detailed_route_num_drvs]
   step_done detailed_route
   if { $violations > 0 } {

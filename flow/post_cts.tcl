@@ -3,9 +3,14 @@ insert_macro_clock_buffers
 global_connect
 detailed_placement
 
-# port budgets follow the built tree
+# Port budgets follow the built tree. Their reference registers are chosen
+# as the constraints are read, so the wires are estimated first: chosen on
+# the bare tree, the scan_clk reference sat 9 ps later at the fast corner
+# than the register that sign-off takes on the extracted block.
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/reload_constraints.tcl
+sta::clear_sta
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tune_macro_clock_buffers

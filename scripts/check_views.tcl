@@ -189,7 +189,11 @@ if { $lef ne "" } {
 }
 
 # Liberty: pins against the ports, arcs by kind, clock insertion by corner
+# OpenSTA pairs the models as corners of one cell and reports every arc in
+# which the functional and shift models differ, as they must.
+suppress_message STA 1111
 set insertion [dict create]
+set models {}
 foreach path $::env(LIBERTY) {
   set text [read_text $path]
   if { $text eq "" } {
@@ -205,6 +209,11 @@ foreach path $::env(LIBERTY) {
     fail "$path has no cell kapok_trig"
     continue
   }
+  if { ![regexp {^kapok_trig_(func|shift)_(SS|TT|FF)$} $library -> mode corner] } {
+    fail "$path holds library $library, not kapok_trig_MODE_CORNER"
+    continue
+  }
+  lappend models $library
   set lib_ports [dict create]
   set pg_names {}
   set iterator [$cell liberty_port_iterator]
@@ -266,24 +275,34 @@ foreach path $::env(LIBERTY) {
     }
     regexp {timing_type : (\S+);} $line -> timing_type
     if { $timing_type eq "max_clock_tree_path" && [regexp {values\("([-0-9.]+)"\)} $line -> value] } {
-      dict set insertion $pin $library $value
+      dict set insertion "$mode $pin" $corner $value
       set timing_type ""
     }
   }
 }
 
 # Each corner in a session of its own, so the clocks must be fastest at FF.
-dict for {clock values} $insertion {
-  set ranked [lsort -real -index 1 [lmap {library value} $values { list $library $value }]]
-  puts "$clock insertion (ps, rise): [join [lmap entry $ranked { format "%s %.1f" {*}$entry }] {, }]"
-  set corners [lmap entry $ranked { lindex [split [lindex $entry 0] _] end }]
-  if { [llength $corners] == 3 && $corners ne {FF TT SS} } {
-    fail "$clock insertion does not rise from FF to TT to SS: $corners"
+dict for {key values} $insertion {
+  set ranked [lsort -real -index 1 [lmap {corner value} $values { list $corner $value }]]
+  puts "$key insertion (ps, rise): [join [lmap entry $ranked { format "%s %.1f" {*}$entry }] {, }]"
+  set corners [lmap entry $ranked { lindex $entry 0 }]
+  if { $corners ne {FF TT SS} } {
+    fail "$key insertion does not rise from FF to TT to SS: $corners"
   }
+}
+if { [llength $models] != [llength $::env(LIBERTY)] } {
+  fail "[llength $models] of [llength $::env(LIBERTY)] Liberty models read"
 }
 
 if { [llength $failures] } {
   puts "views check: [llength $failures] failures"
   exit 1
 }
+set channel [open $::env(SUMMARY) w]
+puts $channel "Netlist, LEF and Liberty against the database: [dict size $ports] signal ports and\
+  [dict size $supplies] supplies in each, LEF size equal to the outline, every LEF pin on its side\
+  ([join [lmap {side count} $per_side { list $side $count }] {, }]), M1 to M7 blocked over the whole\
+  outline, [llength $models] Liberty models with the same pins and directions and the supplies as pg_pins,\
+  clock insertion rising from FF to TT to SS in each mode"
+close $channel
 puts "views check: pass"
