@@ -477,8 +477,30 @@ NCO_PHASE and NCO_FREQ have no other effect until the next nco_load or core rese
 The loop subtracts its corrections. With ``E`` the summed phase error of one word's crossings, each word gives
 ``phi <= phi + 32 * freq - (E >>> KP)``, and ``E >>> KI`` is subtracted from a 24-bit frequency register whose
 upper 16 bits are ``freq`` (NCO_FREQ_NOW), so the integral path acts at 1/256 of the ``freq`` LSB. A word's
-correction first reaches the slot phases of the word 14 cycles behind it at the FIFO read register. The bench
-found the loop unstable at KI = 11, and the stable range of KI has not been measured.
+correction first reaches the slot phases of the word 14 cycles behind it at the FIFO read register. The settings
+below are stable with the data rate 200 ppm below, equal to or 200 ppm above the NCO rate. The criterion and the
+stable KI for every KP are given in the specification (Loop gains).
+
+.. list-table:: Stable LOOP_GAIN settings
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rate
+     - KP, with KI = 15
+     - KI, with KP = 6
+   * - 1 Gb/s
+     - 3 to 9
+     - 7 to 15
+   * - 3 Gb/s
+     - 4 to 9
+     - 8 to 15
+   * - 6 Gb/s
+     - 5 to 9
+     - 8 to 15
+
+At any setting, a frequency offset between the data and the sample clock makes the slicer lose or repeat a bit
+where the word boundary passes a bit centre. The symbols up to the next comma then decode wrongly, and most of
+them count in DECODE_ERRORS.
 
 Readout stream
 --------------
@@ -648,8 +670,8 @@ Resets at the ports
      - words discarded
      - all zero
      - acq_ready low
-     - the beat in flight completes, then an open packet is closed by a trailer with aborted = 1. Waiting
-       records are discarded
+     - the beat in flight completes, then an open packet is closed by a trailer with aborted = 1, provided
+       axis_tready takes the beat while rd still sees the reset. Waiting records are discarded
      - awready and arready low. A transfer already accepted completes with its response
    * - cfg_rst_n
      - no change

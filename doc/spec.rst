@@ -117,12 +117,16 @@ smp_rst_n
    symbols.
 
 core_rst_n
-   All core state is reset: crossing detection, the NCO (loaded from NCO_PHASE and NCO_FREQ), alignment,
-   frame tracking, counters, trigger state (disarmed, trg outputs zero), histogram control, the event write
-   pointer and the dump FIFO write side. Records not yet read are discarded. After the reset the histogram runs
-   its clear sweep (128 cycles) by itself. The register file in cfg keeps its values, but csr_axil accepts no
-   address while core is in reset. The readout finishes the beat in flight, closes an open packet with an
-   aborted trailer and restarts its pointer synchronizers. acq_ready is low.
+   All core state is reset by the delayed ``core_rst`` (see `Core reset delay`_): crossing detection, the NCO
+   (loaded from NCO_PHASE and NCO_FREQ), alignment, frame tracking, counters, trigger state (disarmed, trg
+   outputs zero), histogram control, the arm and stop receiver, a dump in progress with its snapshot request,
+   the event write pointer and the dump FIFO write side. Records not yet read are discarded. After the reset the
+   histogram runs its clear sweep (128 cycles) by itself. The register file in cfg keeps its values, but
+   csr_axil accepts no address while core is in reset. The readout sees the reset through its own synchronizer,
+   before core logic enters reset. From then on it reads no dump words or records, holds the snapshot
+   acknowledge and its read pointers at zero, and closes an open packet with an aborted trailer in the first
+   cycle in which its output register can take a word. It does this only while it sees the reset, so a word that
+   axis_tready holds for the whole reset leaves the packet open (see `Protocol models`_). acq_ready is low.
 
 cfg_rst_n
    The register file returns to its reset values and the AXI4-Lite slave goes idle, abandoning a transfer in
@@ -367,14 +371,176 @@ cycle. The loop delay is 14 cycles, from a word at W0 to the first word whose sl
 from that word's crossings. The reference model (``loop_delay = 14``) applies the correction from valid word n
 first to the phases of valid word n + 14, which matches the RTL for a stream in which every word is valid.
 
-LOOP_GAIN resets to KP = 6 and KI = 15, so the integral path is off by default. With the 14-cycle loop delay the
-bench found the loop unstable at KI = 11, and the stable range of KI has not been measured.
-
 CMD.nco_load sets ``phi`` to NCO_PHASE and ``freq`` to NCO_FREQ before the next valid word reaches the slicer,
 and core reset loads the same values. With both paths off the NCO is open loop and the phase of slot k of the n-th
 valid word after the load is exactly ``NCO_PHASE + (32 n + k) * NCO_FREQ`` (mod 1). NCO_FREQ_NOW reads the
 current ``freq``. The lowest rate in the test plan is 1 Gb/s (NCO_FREQ = 0x0800) and the highest is
 ``N_INTERP`` Gb/s (``N_INTERP`` x 0x0800, 0x3000 at 6 Gb/s).
+
+Loop gains
+~~~~~~~~~~
+
+LOOP_GAIN resets to KP = 6 and KI = 15, so the integral path is off by default. The stable settings were measured
+on the reference model with the 14-cycle loop delay (``python3 model/loop_range.py``), on framed 8b/10b traffic
+with 0.08 UI peak edge jitter. A setting is stable at a rate when the loop, started 0.3 UI from lock, holds the
+phase error of the crossings in words 2,001 to 6,000 to a standard deviation of at most 0.1 UI and a peak below
+0.4 UI, with the data rate 200 ppm below, equal to and 200 ppm above the NCO rate.
+
+.. list-table:: Stable KI for each KP
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - KP
+     - 1 Gb/s
+     - 3 Gb/s
+     - 6 Gb/s
+   * - 0 to 2
+     - none
+     - none
+     - none
+   * - 3
+     - 5 to 15
+     - none
+     - none
+   * - 4
+     - 6 to 15
+     - 9 to 15
+     - none
+   * - 5
+     - 6 to 15
+     - 7 to 15
+     - 10 to 15
+   * - 6
+     - 7 to 15
+     - 8 to 15
+     - 8 to 15
+   * - 7
+     - 8 to 15
+     - 8 to 15
+     - 9 to 15
+   * - 8
+     - 10 to 15
+     - 9 to 15
+     - 9 to 15
+   * - 9
+     - 11 to 15
+     - 10 to 15
+     - 10 to 15
+   * - 10
+     - 13 to 14
+     - 12 to 14
+     - 12 to 14
+   * - 11
+     - none
+     - 13 to 14
+     - 13 to 14
+   * - 12 to 15
+     - none
+     - none
+     - none
+
+Below the listed KP the proportional path rings through the loop delay, and below the listed KI the integral path
+does. With KP = 10 and the integral path off, the static phase error at 200 ppm reaches 0.35 UI. From KP = 12
+on, the proportional path is too weak to hold lock at 200 ppm, or to keep the spread below 0.1 UI with KI = 13
+or 14. The reset setting is stable at every rate, and so is KP = 6 with any KI from 8 to 14. The arithmetic shift
+rounds towards minus infinity, so with the integral path on the loop settles at a small positive mean phase error,
+0.015 UI at KI = 11 and 0.08 UI at KI = 14, both at 1 Gb/s.
+
+.. list-table:: Tracking with KP = 6, over 30,000 words after 6,000, slips and symbol errors per 10,000 words
+   :header-rows: 1
+   :widths: 10 12 13 10 11 13 10 11
+
+   * - Gb/s
+     - offset (ppm)
+     - KI = 15, mean error (UI)
+     - slips
+     - symbol errors
+     - KI = 11, mean error (UI)
+     - slips
+     - symbol errors
+   * - 1
+     - -200
+     - 0.022
+     - 6.0
+     - 12.0
+     - 0.015
+     - 2.3
+     - 13.0
+   * - 1
+     - 0
+     - 0.001
+     - 0
+     - 0
+     - 0.016
+     - 0
+     - 0
+   * - 1
+     - +200
+     - -0.021
+     - 4.7
+     - 8.7
+     - 0.015
+     - 5.0
+     - 9.7
+   * - 3
+     - -200
+     - 0.022
+     - 6.7
+     - 33.7
+     - 0.008
+     - 5.0
+     - 12.0
+   * - 3
+     - 0
+     - 0.000
+     - 0
+     - 0
+     - 0.008
+     - 0
+     - 0
+   * - 3
+     - +200
+     - -0.021
+     - 10.0
+     - 31.3
+     - 0.008
+     - 7.7
+     - 18.0
+   * - 6
+     - -200
+     - 0.022
+     - 16.0
+     - 62.7
+     - 0.004
+     - 12.7
+     - 43.0
+   * - 6
+     - 0
+     - 0.000
+     - 0
+     - 0
+     - 0.004
+     - 0
+     - 0
+   * - 6
+     - +200
+     - -0.021
+     - 14.7
+     - 50.7
+     - 0.004
+     - 11.0
+     - 52.0
+
+Both settings hold lock at every offset. The standard deviation of the phase error stays between 0.046 and
+0.048 UI, its peak below 0.14 UI, and every bit that the slicer takes has the value sent. The slicer does lose or
+repeat a bit where a bit centre falls at a word boundary. The proportional correction moves ``phi`` between two
+words, so the window of slot 0 overlaps the window of slot 31 of the word before, or leaves a gap after it, by
+``E >>> KP``. With a frequency offset the word boundary passes a bit centre every 1 / (offset x rate), which is
+833 words at 6 Gb/s and 200 ppm, and each pass costs one to three slips. Symbols then decode with errors until
+the next comma realigns them. At 0 ppm the boundary stays at one data phase. Of 64 static data phases, the 1 to 3
+that put a bit centre within about 1/64 UI of the boundary slip again and again, up to 225 times in 3,000 words
+at 6 Gb/s, and the others never slip. The integral path does not remove the slips. The workload run of the bench
+has no frequency offset, and its data phase keeps bit centres away from the word boundary.
 
 Slicer
 ------
@@ -566,7 +732,8 @@ axis_tlast = 1. An event packet carries 1 to 16 records, those waiting when its 
 carries two header words with the snapshot of SAMPLE_TOTAL and DROP_COUNT and the 1024 histogram words. Packets
 are never interleaved, and a pending dump goes first between packets. Event packets are sent while CTRL.event_en = 1 and
 records are waiting. A reset of core seen in rd lets the readout finish the beat in flight and then close the
-packet with a trailer marked aborted. Formats and rules are in *kapok_trig interface*.
+packet with a trailer marked aborted, under the condition given in `Effect of each reset alone`_. Formats and
+rules are in *kapok_trig interface*.
 
 Trigger latency
 ---------------
@@ -1131,24 +1298,63 @@ compare that forwards the word being written, drops and the sample total, stop a
 cycles, the clear sweep, dump reads and the deferral of arm, clear and dump. It runs at 2 lanes, 1 bank, 2 rows, 2
 bins a word and bins saturating at 1, and checks each bin against a reference count, accepted plus dropped
 against the total, that no update is in flight when a clear starts, that sweep, dump and updates never share a
-port, and that every pending command finishes within 16 cycles once stopped. It explored 212,596 states in 78 s.
-It leaves out bins of 2 or more, 4 bins a word, full size, resets in mid-operation, stop together with clear or
-dump in one cycle, ``clear_counters`` and the threshold mapping.
+port, and that every pending command finishes within 16 cycles once stopped. It leaves out bins of 2 or more, 4
+bins a word, full size, resets in mid-operation, stop together with clear or dump in one cycle,
+``clear_counters`` and the threshold mapping.
 
 ``acq_handshake.m`` models the acq_arm toggle crossing, the snapshot request and acknowledge, the dump FIFO
-pointers (one entry), the readout's header, data and trailer beats with aborted trailers, command sequencing, both
-reset ports with their synchronizers and the 8-cycle core reset delay, with two or three core_clk edges between
-rd_clk edges. It checks that the snapshot that rd reads is the one core held, that an arm taken while acq_ready is
-high arrives exactly once, that no complete packet's header carries counts from before a later clear, that
-acq_ready is low whenever either end of the arm crossing is in reset, and that every dump completes with its packet
-closed. It explored 1,017,522 states in 164 s, with one reset event a run. It leaves out a second reset, acq_stop
-(the same circuit as acq_arm), count values, axis_tready low on data beats, event packets and FIFO depth above 1.
+pointers (one entry), command sequencing, both reset ports with their synchronizers and the 8-cycle core reset
+delay, with two or three core_clk edges between rd_clk edges and one reset event a run. The readout follows the
+RTL. Its output register takes H0, H1, the data words and the trailer, the acknowledge takes the value of the
+request as H1 is loaded, and an open packet is closed with an aborted trailer in a cycle in which the readout sees
+the core reset and its output register can take a word. In core the dump, its snapshot request and the arm
+receiver are reset by the delayed core reset or by rd_rst_n. The model checks that both header words read the
+snapshot that core held, that a request comes only after the last one was acknowledged, that an arm taken while
+acq_ready is high arrives exactly once, that no complete packet's header carries counts from before a later
+clear, that a packet open when the readout sees a core reset ends with an aborted trailer, that acq_ready is low
+whenever either end of the arm crossing is in reset, and that every dump completes with its packet closed. It
+leaves out a second reset, acq_stop (the same circuit as acq_arm), count values, axis_tready low on words other
+than H0 and the trailer, a late sample of the dump FIFO write pointer in rd (with one entry it only delays a
+word), event packets and FIFO depth above 1.
+
+.. list-table:: Model runs, ``make model`` with two threads
+   :header-rows: 1
+   :widths: 34 36 16 14
+
+   * - model
+     - verdict
+     - states
+     - time
+   * - ``hist_bank.m``
+     - no error
+     - 212,596
+     - 70 s
+   * - ``acq_handshake.m``
+     - fails "packet cut by a core reset ends aborted"
+     - 208,555 to the error
+     - 8 s
+   * - ``acq_handshake.m`` with the abort held until the trailer
+     - no error
+     - 1,651,151
+     - 217 s
+
+In the failing trace a dump starts, core_rst_n falls, and the readout loads H0 in the rd cycle in which its
+synchronizer output rises. axis_tready stays low on H0 for as long as rd sees the reset, so no cycle can load the
+trailer. Once the reset has ended the readout sends H1 and waits for dump words, which only the next dump
+supplies. That dump's words then go out under the old headers, and its own packet waits in turn. A data word,
+or a word of an event packet, held for the whole reset leaves its packet open in the same way, which the model
+leaves out. The model passes when the readout holds the abort until the trailer is loaded
+(``abort := far_reset | o.cut`` in ``rd_edge``).
 
 Each model fails on a broken variant (``make -f model/murphi/Makefile model-broken``): without the forwarding
 compare a bin loses a count, and with the snapshot reloaded while requested rd reads a changing value.
 
-The models settled these rules, which the RTL has not yet been checked against by a bench case: a pending arm gives
-way to a clear or dump command that arrives in the same cycle, so the dump goes first; the core end of the dump and
-snapshot takes the synchronized core reset without the 8-cycle delay, since otherwise a trailer acknowledged as
-core_rst_n falls can be seen twice; and a core reset delay of 5 cycles is the shortest that keeps acq_ready low
-while core logic is in reset, so 8 leaves 3 cycles of margin.
+The models settled these rules, which the RTL has not yet been checked against by a bench case:
+
+* A pending arm gives way to a clear or dump command that arrives in the same cycle, so the dump goes first.
+* The core end of the dump and snapshot takes the delayed core reset, as the rest of core does. The readout clears
+  its acknowledge as soon as it sees the reset, and that change can reach core within the 8-cycle delay. Where it
+  reads as an acknowledge, the dump that it answers is still writing its words, because the readout acknowledges
+  at H1, so no dump can start before core logic is reset.
+* A core reset delay of 5 cycles is the shortest that keeps acq_ready low while core logic is in reset, so 8
+  leaves 3 cycles of margin.

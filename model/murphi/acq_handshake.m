@@ -28,12 +28,15 @@ type
     index : word_index_t;
   end;
 
-  beat_t : enum { IDLE, HEADER, WAIT_DATA, DATA, TRAILER };
+  -- readout state and the word held in its output register
+  packet_t : enum { IDLE, HEAD, BODY };
+  beat_t : enum { EMPTY, H0, H1, DATA, TRAILER };
   -- acq_stop crosses on a copy of the acq_arm circuit, so stop enters as a register command
   command_t : enum { NO_COMMAND, STOP_COMMAND, CLEAR_COMMAND, DUMP_COMMAND };
 
   fault_t : enum { NO_FAULT, SOURCE_TOO_FAST, SPURIOUS_ARM, SNAPSHOT_UNSTABLE,
-                   SNAPSHOT_DATA, STALE_HEADER, DATA_MISMATCH, UNEXPECTED_REQUEST, UNEXPECTED_ACK };
+                   SNAPSHOT_DATA, STALE_HEADER, DATA_MISMATCH, UNEXPECTED_REQUEST, UNEXPECTED_ACK,
+                   CUT_NOT_CLOSED };
 
   rd_side_t : record
     rd_reset : sync_t;
@@ -41,13 +44,13 @@ type
     acq_ready : boolean;
     arm_toggle : boolean;
     request : sync_t;
-    request_last : boolean;
     ack_toggle : boolean;
     write_pointer : sync_t;
     read_pointer : boolean;
+    packet : packet_t;
     beat : beat_t;
-    index : word_index_t;
-    aborting : boolean;
+    left : pushed_t;
+    cut : boolean;
     header : snapshot_t;
   end;
 
@@ -170,7 +173,7 @@ end;
 -- the flops that each reset clears hold their reset values
 function rd_side_cleared() : boolean;
 begin
-  return !r.ack_toggle & !r.read_pointer & !r.request_last;
+  return !r.ack_toggle & !r.read_pointer;
 end;
 
 function core_side_cleared() : boolean;
@@ -215,10 +218,9 @@ begin
   o := c;
   logic_reset := core_logic_reset();
 
-  -- the dump and its handshake take the core reset without the delay, so a toggle that
-  -- rd clears under the far reset always finds this end in reset
-  dump_reset := o.core_reset.stage2 | o.rd_reset.stage2;
-  arm_reset := logic_reset | o.rd_reset.stage2;
+  -- the dump, its handshake and the arm receiver take the delayed core reset
+  dump_reset := logic_reset | o.rd_reset.stage2;
+  arm_reset := dump_reset;
 
   -- synchronizers
   sample(c.core_reset, core_rst_low, false);
@@ -251,8 +253,10 @@ begin
     end;
   end;
 
-  -- acknowledge that no request waits for
-  if !dump_reset & o.ack.stage1 != o.ack.stage2 & o.request_toggle = o.ack.stage2 then
+  -- acknowledge that no request waits for, except that the far end's reset may clear
+  -- its toggle in the reset delay, before this end is reset
+  if !o.core_reset.stage2 & !o.rd_reset.stage2 & o.ack.stage1 != o.ack.stage2
+     & o.request_toggle = o.ack.stage2 then
     g.fault := UNEXPECTED_ACK;
   end;
 
@@ -339,15 +343,33 @@ begin
   end;
 end;
 
-procedure rd_edge(late : 0..3; pulse : boolean; ready : boolean);
+-- both header words read the held snapshot. A reset in flight may clear the request
+-- under a header, and that packet is checked as cut instead
+procedure read_snapshot();
+begin
+  if reset_active() then
+    return;
+  end;
+  if isundefined(g.requested.epoch) then
+    g.fault := UNEXPECTED_REQUEST;
+  elsif c.snapshot_written then
+    g.fault := SNAPSHOT_UNSTABLE;
+  elsif c.snapshot != g.requested then
+    g.fault := SNAPSHOT_DATA;
+  end;
+end;
+
+procedure rd_edge(late : 0..1; pulse : boolean; ready : boolean);
 var
   o : rd_side_t;
   rd_reset : boolean;
   far_reset : boolean;
   take_arm : boolean;
-  request_event : boolean;
+  pending : boolean;
   accepted : boolean;
-  empty : boolean;
+  can_load : boolean;
+  abort : boolean;
+  fifo_valid : boolean;
 begin
   o := r;
   rd_reset := o.rd_reset.stage2;
@@ -357,7 +379,8 @@ begin
   sample(r.rd_reset, rd_rst_low, false);
   sample(r.core_reset, core_rst_low, false);
   sample(r.request, c.request_toggle, bit(late, 0));
-  sample(r.write_pointer, c.write_pointer, bit(late, 1));
+  -- with one FIFO entry a late write pointer only delays a word, and is left out
+  sample(r.write_pointer, c.write_pointer, false);
 
   -- acq_ready is registered beside the second synchronizer stages, so it is low in
   -- exactly the cycles in which the toggles are held in reset
@@ -373,95 +396,95 @@ begin
     end;
   end;
 
-  -- snapshot request edge detect
-  request_event := false;
-  if rd_reset | far_reset then
-    r.request_last := false;
-    set_source(r.ack_toggle, false, c.ack);
-    set_source(r.read_pointer, false, c.read_pointer);
-  else
-    request_event := o.request.stage2 != o.request_last;
+  -- a new request while one is still pending
+  pending := o.request.stage2 != o.ack_toggle;
+  if !reset_active() & pending & r.request.stage2 != o.request.stage2 then
+    g.fault := UNEXPECTED_REQUEST;
   end;
 
-  -- readout; a packet cut or aborted by a reset is not checked against later clears
-  accepted := ready & (o.beat = HEADER | o.beat = DATA | o.beat = TRAILER);
-  if accepted & o.beat = HEADER & !o.aborting & !reset_active() then
+  -- acknowledge and dump FIFO read pointer
+  if rd_reset | far_reset then
+    set_source(r.ack_toggle, false, c.ack);
+    set_source(r.read_pointer, false, c.read_pointer);
+  end;
+
+  -- a packet open when the core reset arrives must end with an aborted trailer
+  if far_reset & o.packet != IDLE then
+    r.cut := true;
+  end;
+
+  accepted := ready & o.beat != EMPTY;
+  can_load := o.beat = EMPTY | ready;
+  -- the readout closes a packet only in the cycles in which it sees the core reset
+  abort := far_reset;
+
+  -- headers carry no counts from before a later clear, unless a reset cut the packet
+  if accepted & (o.beat = H0 | o.beat = H1) & !o.cut & !reset_active() then
     if o.header.epoch != g.epoch then
       g.fault := STALE_HEADER;
     end;
   end;
 
   if rd_reset then
-    r.beat := IDLE;
-    r.aborting := false;
-    undefine r.index;
+    r.packet := IDLE;
+    r.beat := EMPTY;
+    r.cut := false;
+    undefine r.left;
     undefine r.header;
-  elsif o.beat = IDLE then
-    if request_event then
-      r.request_last := o.request.stage2;
-      if isundefined(g.requested.epoch) then
-        g.fault := UNEXPECTED_REQUEST;
-      elsif c.snapshot_written then
-        g.fault := SNAPSHOT_UNSTABLE;
-      elsif c.snapshot != g.requested then
-        g.fault := SNAPSHOT_DATA;
-      end;
-      r.header := c.snapshot;
-      r.beat := HEADER;
-    end;
   else
-    -- a request waits while an aborted packet closes
-    if request_event & !o.aborting & !far_reset then
-      g.fault := UNEXPECTED_REQUEST;
+    if accepted then
+      r.beat := EMPTY;
     end;
-    -- a complete trailer already in flight goes out unchanged, but is not acknowledged
-    if far_reset & !o.aborting then
-      r.aborting := true;
-    end;
-    if far_reset | o.aborting then
-      -- finish the beat in flight, then close the packet
-      if o.beat = TRAILER then
-        if accepted then
-          r.beat := IDLE;
-          r.aborting := false;
-          undefine r.index;
+
+    if o.packet = IDLE then
+      if can_load & !far_reset & pending then
+        read_snapshot();
+        r.header := c.snapshot;
+        r.packet := HEAD;
+        r.beat := H0;
+        r.left := WORDS;
+        r.cut := false;
+      end;
+
+    elsif o.packet = HEAD then
+      -- the second header word releases the snapshot
+      if can_load then
+        if abort then
+          r.packet := IDLE;
+          r.beat := TRAILER;
+          undefine r.left;
           undefine r.header;
+        else
+          read_snapshot();
+          if o.cut then
+            g.fault := CUT_NOT_CLOSED;
+          end;
+          r.packet := BODY;
+          r.beat := H1;
+          set_source(r.ack_toggle, o.request.stage2, c.ack);
         end;
-      elsif o.beat = WAIT_DATA | accepted then
+      end;
+
+    else
+      fifo_valid := o.read_pointer != o.write_pointer.stage2;
+      if can_load & (o.left = 0 | abort) then
+        r.packet := IDLE;
         r.beat := TRAILER;
-        undefine r.index;
-      end;
-    elsif o.beat = HEADER then
-      if accepted then
-        r.beat := WAIT_DATA;
-        r.index := 0;
-      end;
-    elsif o.beat = WAIT_DATA then
-      empty := o.read_pointer = o.write_pointer.stage2;
-      if !empty then
-        if c.entry.epoch != o.header.epoch | c.entry.index != o.index then
+        undefine r.left;
+        undefine r.header;
+      elsif can_load & fifo_valid then
+        if isundefined(c.entry.epoch) then
           g.fault := DATA_MISMATCH;
+        elsif c.entry.epoch != o.header.epoch | c.entry.index != WORDS - o.left then
+          g.fault := DATA_MISMATCH;
+        end;
+        if o.cut then
+          g.fault := CUT_NOT_CLOSED;
         end;
         set_source(r.read_pointer, !o.read_pointer, c.read_pointer);
         undefine c.entry;
         r.beat := DATA;
-      end;
-    elsif o.beat = DATA then
-      if accepted then
-        if o.index = WORDS - 1 then
-          r.beat := TRAILER;
-          undefine r.index;
-        else
-          r.beat := WAIT_DATA;
-          r.index := o.index + 1;
-        end;
-      end;
-    elsif o.beat = TRAILER then
-      -- acknowledge once the packet is closed, so the next request finds rd idle
-      if accepted then
-        set_source(r.ack_toggle, !o.ack_toggle, c.ack);
-        r.beat := IDLE;
-        undefine r.header;
+        r.left := o.left - 1;
       end;
     end;
   end;
@@ -481,6 +504,11 @@ begin
   end;
   if c.write_pointer = r.read_pointer & settled(r.write_pointer, c.write_pointer) & settled(c.read_pointer, r.read_pointer) then
     undefine c.entry;
+  end;
+  if r.packet = IDLE & r.beat = EMPTY then
+    undefine r.left;
+    undefine r.header;
+    r.cut := false;
   end;
 
   -- the epoch only matters while a snapshot, entry or header carries it
@@ -512,12 +540,12 @@ begin
   r.acq_ready := false;
   r.arm_toggle := false;
   reset_sync_init(r.request, false);
-  r.request_last := false;
   r.ack_toggle := false;
   reset_sync_init(r.write_pointer, false);
   r.read_pointer := false;
-  r.beat := IDLE;
-  r.aborting := false;
+  r.packet := IDLE;
+  r.beat := EMPTY;
+  r.cut := false;
 
   reset_sync_init(c.core_reset, true);
   reset_sync_init(c.rd_reset, true);
@@ -556,14 +584,13 @@ ruleset late : 0..7; command : command_t do
   end;
 end;
 
--- axis_tready may stay low on the header and trailer beats, data beats go at once
-ruleset late : 0..3; pulse : boolean; ready : boolean do
+-- axis_tready may stay low on the first header word and the trailer, other words go at once
+ruleset late : 0..1; pulse : boolean; ready : boolean do
   rule "rd_clk"
     core_edges >= 2
     & (!bit(late, 0) | r.request.fresh = 1 | r.request.fresh = 3)
-    & (!bit(late, 1) | r.write_pointer.fresh = 1 | r.write_pointer.fresh = 3)
-    & (!ready | r.beat = HEADER | r.beat = DATA | r.beat = TRAILER)
-    & (ready | r.beat != DATA)
+    & (!ready | r.beat != EMPTY)
+    & (ready | r.beat = H0 | r.beat = TRAILER | r.beat = EMPTY)
   ==>
   begin
     rd_edge(late, pulse, ready);
@@ -587,7 +614,8 @@ end;
 
 rule "rd_rst_n rises"
   rd_rst_low & settled(r.rd_reset, true) & settled(c.rd_reset, true)
-  & rd_side_cleared() & !r.arm_toggle & r.beat = IDLE & core_side_cleared() & crossings_settled()
+  & rd_side_cleared() & !r.arm_toggle & r.packet = IDLE & r.beat = EMPTY
+  & core_side_cleared() & crossings_settled()
 ==>
 begin
   rd_rst_low := false;
@@ -637,6 +665,7 @@ end;
 invariant "snapshot stable while requested" g.fault != SNAPSHOT_UNSTABLE;
 invariant "snapshot read equals snapshot held" g.fault != SNAPSHOT_DATA;
 invariant "dump word belongs to its packet" g.fault != DATA_MISMATCH;
+invariant "packet cut by a core reset ends aborted" g.fault != CUT_NOT_CLOSED;
 
 -- ownership: each arm taken while acq_ready is high arrives once
 invariant "arm not lost" !(arm_quiet() & g.arm_owed > 0);
@@ -645,7 +674,7 @@ invariant "toggle held until sampled" g.fault != SOURCE_TOO_FAST;
 
 -- order: no header from before a later clear, no message a state does not expect
 invariant "header counts not older than the last clear" g.fault != STALE_HEADER;
-invariant "request only between packets" g.fault != UNEXPECTED_REQUEST;
+invariant "request only once the last one is acknowledged" g.fault != UNEXPECTED_REQUEST;
 invariant "acknowledge only for a request" g.fault != UNEXPECTED_ACK;
 invariant "acq_ready low while either side is in reset"
   !r.acq_ready | !(r.rd_reset.stage2 | r.core_reset.stage2 | core_logic_reset());
@@ -653,9 +682,9 @@ invariant "acq_ready low while either side is in reset"
 -- deadlock: a requested dump can always end with its packet closed and the handshake
 -- idle; the single reset event cannot hide a hang that follows it
 liveness "dump completes"
-  !c.dump_pending & !c.dumping & r.beat = IDLE & c.request_toggle = c.ack.stage2;
+  !c.dump_pending & !c.dumping & r.packet = IDLE & r.beat = EMPTY & c.request_toggle = c.ack.stage2;
 
-cover "packet sent" r.beat = TRAILER & !r.aborting;
-cover "packet aborted" r.beat = TRAILER & r.aborting;
+cover "packet sent" r.beat = TRAILER & !r.cut;
+cover "packet aborted" r.beat = TRAILER & r.cut;
 cover "arm during core reset delay" c.core_reset.stage2 & c.delay < DELAY & g.arm_owed + g.arm_may > 0;
 cover "dump deferred by clear" c.dump_pending & c.clearing;

@@ -93,7 +93,11 @@ Open, and known weak:
   symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
   upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
 - Every macro timing and power figure is an estimate: the kit's SRAM views are typical only, with a 10% derate.
-- The integral path of the loop is off by default; its stable range of KI has not been measured.
+- The integral path of the loop is off by default. Its stable gains are measured on the reference model only
+  (doc/spec.rst, Loop gains), since the bench has no run with a frequency offset. Under an offset the slicer loses
+  or repeats a bit where a word boundary passes a bit centre, at any gain setting.
+- `make model` fails: a packet whose word axis_tready holds for the whole of a core reset is not closed with an
+  aborted trailer (doc/spec.rst, Protocol models).
 
 ## Layout of the repository
 
