@@ -21,8 +21,8 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - high
      - ``r = (amp[7:4] - thr[7:4] + 8) mod 16``, bank ``{phase[5:4], r[3]}``, row ``{phase[3:0], r[2:0]}``, so
        only same-level lanes i and i + 4 meet
-     - ``+test=workload`` (drop fraction at levels 0x50 and 0xD0 against the model), ``+test=histogram`` (bins
-       plus drops equal the sample total)
+     - ``+test=histogram`` (drop fraction at 8 Gb/s with levels 0x50 and 0xD0 against the model, and bins plus
+       drops equal the sample total)
    * - O2
      - A hit leaves the mask test about 4 cycles after the FIFO but its word reaches frame tracking after 7, and the
        header is decoded about 17 cycles after the frame's first word, so early hits took the previous frame's

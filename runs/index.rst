@@ -158,3 +158,23 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 0 (router)
      - 10,074.6 (standard cells)
      - r4_gate_copies.rst
+   * - X1
+     - ECO stage of commit dfa7035 on a copy of R4's routed database
+     - ECO repair; its detailed route stopped at DRT-1231 in the third pass
+     - not timed after the ECO
+     - not timed
+     - -0.6 (FF) before the ECO, in the ECO's view
+     - not measured
+     - 967, then 296 (ECO route passes)
+     - 7 hold and 3 slew buffers added, 2 macro clock buffers resized
+     - x1_eco_on_r4.rst
+   * - R5
+     - clean clone of commit dfa7035, make signoff at 12 threads
+     - stopped at the start of detailed routing, after X1 showed that its ECO could not finish
+     - 0.00 (flow view after the tree)
+     - not measured
+     - +11.1 (flow view after the tree)
+     - 0 (global route)
+     - not run
+     - not measured
+     - x1_eco_on_r4.rst

@@ -83,3 +83,12 @@ retry that 'signoff help closing' describes, which flow/eco.tcl now makes: the n
 wires and the route runs again, up to three times. Since a swap between threshold flavours needs no new wires,
 the ECO now tries those first, and routes only for a miss that they leave. That path was not run to its end
 on R4, whose scan port hold miss needs a buffer.
+
+R5
+--
+
+R5 was a clean clone of commit dfa7035 (the first ECO stage, the fast-corner reference and the 20% slew margin)
+running ``make signoff FLOW_THREADS=12``. Placement repaired 16 slew violations with 32 buffers where R4's had 8
+with 18, and the tree step ended at 0.00 ps of setup and +11.06 ps of hold in the flow's view. It was stopped as
+its detailed routing began, 62 minutes in, once X1 had shown that its ECO would stop at DRT-1231 and that the
+reference register was still chosen on bare wires in the tree step. Its results were not used further.

@@ -1,0 +1,993 @@
+kapok_trig integration
+======================
+
+The scope ASIC places four copies of kapok_trig, one for each input channel. Each copy is a hard block with a die
+of 171.936 x 143.100 um, signal pins on its west, east and north edges, supply pins on its M9 straps and a keep-out
+in its south-west corner for the sample-clock PLL's loop filter. ``make views`` writes the files that the chip
+reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF in functional mode, the
+netlist, the SPEF and the SDC of both modes.
+
+Figures are from run R4 (RTL of commit d11ac9b, flow of commit a9f5f6d), recorded in runs/r4_gate_copies.rst, and
+each table names its source. R4 is not signed off. Its misses are one shift-mode hold endpoint at FF, the slew of
+one net and the clock of one macro pin, each within a few picoseconds of its limit. Ports, registers and transfers
+are given in *kapok_trig interface*, and the function behind them in *kapok_trig specification*.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - kapok_trig.gds
+     - the routed layout
+   * - kapok_trig.lef
+     - the abstract. M1 to M9 are blocked over the whole outline, the keep-out included, and the supplies are pins
+       on the M9 straps
+   * - kapok_trig_SS.lib, kapok_trig_TT.lib, kapok_trig_FF.lib
+     - functional-mode timing models, each written with that corner's cell Liberty and the SPEF, clocks
+       propagated. They leave out the ports' driving cells, the derates and the clock uncertainty, which the chip
+       applies itself. Clock to output is the latest arrival, for hold too. Scan ports have no arcs
+   * - kapok_trig.v, kapok_trig.spef
+     - the final netlist and its extracted parasitics, for flat timing at the top
+   * - kapok_trig_func.sdc, kapok_trig_shift.sdc
+     - the block's constraints for functional and scan shift mode
+
+The SRAM macros inside the block have a typical view alone, so every model's share from them is an estimate (see
+`SRAM macros`_).
+
+Clocks
+------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - pin
+     - place
+     - period
+     - what the chip must provide
+   * - core_clk
+     - north, centre
+     - 1.0 ns
+     - the reference, from the chip PLL
+   * - cfg_clk
+     - north, centre
+     - 2.0 ns
+     - core_clk divided by 2, rising edges aligned with core_clk's at the pins (see `cfg_clk alignment`_)
+   * - smp_clk
+     - west, just above the keep-out
+     - 1.0 ns
+     - forwarded by the ADC deserializer with the sample bus, the same frequency as core_clk at any phase (see
+       `Sample clock`_)
+   * - rd_clk
+     - north, east end
+     - 2.5 ns
+     - from the acquisition-memory controller, asynchronous to the others
+   * - scan_clk
+     - north, centre
+     - 10 ns
+     - from the tester, shift mode only
+
+In R4's LEF, core_clk, scan_clk and cfg_clk lie on the north edge at x = 84.816, 85.968 and 87.120 um and rd_clk
+at x = 169.344 um, all on M5. smp_clk lies on the west edge at y = 36.624 um, on M4. Each clock passes a
+``clock_mux`` at its root that selects scan_clk while scan_mode is 1.
+
+cfg_clk alignment
+~~~~~~~~~~~~~~~~~
+
+cfg_clk and core_clk are one synchronous system inside the block. Register outputs on cfg_clk drive core logic
+directly, and core status is read into cfg registers, with no synchronizer in either direction. The sign-off
+configuration declares the pair with ``related_clocks = [["cfg_clk", "core_clk"]]``, so the crossing check treats
+these paths as synchronous, and the functional SDC creates both clocks on their pins with their rising edges at
+time 0 and times every path between them without exception. The block's sign-off therefore assumes that the two
+rising edges coincide at the pins. An offset between the pins comes out of the slack of these paths one for one.
+If cfg_clk arrives late, paths from cfg_clk to core_clk lose setup and paths from core_clk to cfg_clk lose hold. If
+it arrives early, the opposite pair loses.
+
+.. list-table:: Worst slack of register paths between cfg_clk and core_clk, in ps (R4, functional mode)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - path
+     - check
+     - SS
+     - TT
+     - FF
+     - limits cfg_clk
+   * - cfg_clk to core_clk
+     - setup
+     - 17.5
+     - 284.9
+     - 424.3
+     - late
+   * - cfg_clk to core_clk
+     - hold
+     - 48.6
+     - 33.5
+     - 20.4
+     - early
+   * - core_clk to cfg_clk
+     - setup
+     - 388.9
+     - 580.9
+     - 684.9
+     - early
+   * - core_clk to cfg_clk
+     - hold
+     - 72.4
+     - 43.3
+     - 24.5
+     - late
+
+The closest paths are u_csr.mask_slope[0] to u_mask.region_q[1][23] (setup at SS) and u_csr.cmd[3] to
+u_cmd_pulse.cmd_seen_q[3] (hold at FF). The chip must therefore hold the rising edge of cfg_clk at its pin within
+17.5 ps after and 20.4 ps before the rising edge of core_clk at its pin, at every corner. The 30 ps setup and
+10 ps hold uncertainty of the block's constraints are already held back and are not part of this window. Inside
+the block the cfg_clk tree is padded at its root so that its mean arrival follows core_clk's, 16.1 ps later at SS
+(see `Insertion delay`_).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's trees must balance the four copies, and each chip register that talks to a copy must be balanced to
+that copy's registers. The block's latency from each clock pin to its registers follows. Latencies count from the
+clock's edge at the input of the BUFx4_ASAP7_75t_R that the constraints place in front of every pin, with the
+5% derates of sign-off. The mean is taken, as sign-off takes it for the port budgets, midway between the early
+and the late latency of each register, and the earliest and latest figures are the extremes of the early and the
+late latency. Falling-edge flops are counted from the falling edge. The latest figure at SS is the insertion delay
+that ``make check-clocks`` judges (350 ps limit for core_clk and smp_clk).
+
+.. list-table:: Register clock latency in functional mode, in ps (R4, flops only)
+   :header-rows: 1
+   :widths: 20 12 12 18 18 18
+
+   * - clock
+     - corner
+     - flops
+     - mean
+     - earliest
+     - latest
+   * - core_clk
+     - SS
+     - 7,429
+     - 290.8
+     - 252.0
+     - 334.6
+   * - core_clk
+     - TT
+     - 7,429
+     - 212.6
+     - 183.6
+     - 242.8
+   * - core_clk
+     - FF
+     - 7,429
+     - 169.3
+     - 145.4
+     - 192.6
+   * - cfg_clk
+     - SS
+     - 819
+     - 306.9
+     - 276.6
+     - 339.4
+   * - cfg_clk
+     - TT
+     - 819
+     - 226.9
+     - 204.8
+     - 251.5
+   * - cfg_clk
+     - FF
+     - 819
+     - 182.2
+     - 164.2
+     - 202.0
+   * - smp_clk
+     - SS
+     - 1,292
+     - 174.5
+     - 153.4
+     - 204.2
+   * - smp_clk
+     - TT
+     - 1,292
+     - 127.0
+     - 112.2
+     - 145.8
+   * - smp_clk
+     - FF
+     - 1,292
+     - 100.7
+     - 89.2
+     - 113.6
+   * - rd_clk
+     - SS
+     - 146
+     - 138.5
+     - 125.4
+     - 158.4
+   * - rd_clk
+     - TT
+     - 146
+     - 101.9
+     - 92.2
+     - 117.2
+   * - rd_clk
+     - FF
+     - 146
+     - 82.1
+     - 74.2
+     - 95.1
+
+In shift mode scan_clk runs through all four functional trees behind their root muxes, so each copy has four
+scan_clk branches of different latency.
+
+.. list-table:: Register clock latency of scan_clk in shift mode, in ps (R4, flops only)
+   :header-rows: 1
+   :widths: 20 12 12 18 18 18
+
+   * - tree
+     - corner
+     - flops
+     - mean
+     - earliest
+     - latest
+   * - all trees
+     - SS
+     - 9,686
+     - 362.5
+     - 219.7
+     - 459.2
+   * - all trees
+     - TT
+     - 9,686
+     - 264.4
+     - 160.9
+     - 338.4
+   * - all trees
+     - FF
+     - 9,686
+     - 208.8
+     - 127.7
+     - 269.8
+   * - core_clk tree
+     - SS
+     - 7,429
+     - 372.8
+     - 328.0
+     - 422.6
+   * - core_clk tree
+     - TT
+     - 7,429
+     - 271.7
+     - 238.4
+     - 306.1
+   * - core_clk tree
+     - FF
+     - 7,429
+     - 214.6
+     - 187.6
+     - 240.9
+   * - cfg_clk tree
+     - SS
+     - 819
+     - 418.8
+     - 380.6
+     - 459.2
+   * - cfg_clk tree
+     - TT
+     - 819
+     - 308.1
+     - 280.3
+     - 338.4
+   * - cfg_clk tree
+     - FF
+     - 819
+     - 245.6
+     - 223.3
+     - 269.8
+   * - smp_clk tree
+     - SS
+     - 1,292
+     - 281.9
+     - 251.2
+     - 331.8
+   * - smp_clk tree
+     - TT
+     - 1,292
+     - 204.3
+     - 183.0
+     - 236.2
+   * - smp_clk tree
+     - FF
+     - 1,292
+     - 160.5
+     - 144.2
+     - 183.0
+   * - rd_clk tree
+     - SS
+     - 146
+     - 239.7
+     - 219.7
+     - 266.5
+   * - rd_clk tree
+     - TT
+     - 146
+     - 175.4
+     - 160.9
+     - 195.6
+   * - rd_clk tree
+     - FF
+     - 146
+     - 139.3
+     - 127.7
+     - 156.0
+
+The sign-off's port reference also counts the lockup latches of the scan chains, which moves the means by at most
+0.5 ps. At SS its means are 290.8 ps for core_clk, 307.4 ps for cfg_clk, 174.5 ps for smp_clk, 138.5 ps for rd_clk
+and 362.7 ps for scan_clk in shift mode. How these figures were measured is given under `Measurements`_.
+
+Sample clock
+~~~~~~~~~~~~
+
+smp_clk is forwarded by the ADC deserializer with the 256-bit sample bus and smp_valid. It must have exactly the
+frequency of core_clk, since the mesochronous FIFO behind the capture registers has four entries, reads one entry
+in every core cycle and has no flow control. Its phase to core_clk is unknown and may take any value. The block
+times the FIFO's crossing as asynchronous, with 0.5 ns bounds on the Gray write pointer and the entries, and the
+bench sweeps the phase (``+test=phase_sweep``). One more core edge for the difference between the two insertion
+delays is counted in the 16-cycle trigger latency.
+
+The sample bus is timed at the pins against the rising edge of smp_clk at its pin, with 450 ps maximum and 60 ps
+minimum input delay. A word is thus valid at the pins from 450 ps to 1,060 ps after the rising edge that it belongs
+to. The chip must route smp_clk and the 257 data pins from the deserializer so that this window holds at the
+block's pins. The block captures the bus on the falling edge of smp_clk, at 500 ps plus the capture flops' latency
+L, which meets setup for L above about 50 ps and hold for L below about 550 ps. In R4 the smp_clk tree reaches its
+flops between 89.2 ps (FF, early) and 204.2 ps (SS, late), the latest at a capture flop.
+
+.. list-table:: Sample bus slack at the capture flops, in ps (R4 sign-off, functional mode)
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - check
+     - SS
+     - TT
+     - FF
+     - worst path
+   * - setup
+     - 141.5
+     - 105.9
+     - 87.1
+     - smp_data[49] to u_capture.capture_q[49]
+   * - hold
+     - 345.1
+     - 404.4
+     - 436.5
+     - smp_data[188] to u_capture.capture_q[188]
+
+Setup is tightest at FF, where the capture edge comes earliest. Data that settles at a pin up to 87.1 ps after the
+450 ps of the constraints, or changes up to 345.1 ps before the 60 ps, still meets the capture flops at every
+corner.
+
+The smp_clk pin lies on the west edge at y = 36.624 um, 0.7 um above the keep-out's top edge at 35.910 um. The
+sample pins follow it northwards, smp_valid at 37.008 um and smp_data[0] to smp_data[255] from 37.392 to 140.496
+um, and smp_rst_n ends the row at 140.880 um. The chip brings smp_clk to its pin from the west, beside the keep-out
+and not across it. The capture flops stand in columns next to their pins. A rising-edge capture would need L under
+about 80 ps, which a tree that reaches 257 flops from a pin beside the keep-out cannot meet, so the bus is
+captured on the falling edge.
+
+Resets
+------
+
+The four reset pins (smp_rst_n, core_rst_n, cfg_rst_n and rd_rst_n) are active low and asynchronous. Each enters a
+two-stage synchronizer in every domain that it resets, so the chip may assert and release them at any time without
+synchronizing them itself. The functional constraints bound each pin's path to the first synchronizer stages at
+1.0 ns and check no hold there. A reset of one domain also resets, through the far domain's own synchronizer, the
+far side of every crossing that touches it. The effect of each reset at the ports is given in *kapok_trig
+interface*.
+
+The chip brings each copy out of power-up in this order:
+
+1. Start all four functional clocks. Every clock must run while any reset is asserted, since every flop except
+   the synchronizers resets synchronously.
+2. Hold all four reset pins low for at least 64 ns after the last clock is running.
+3. Release the resets in any order. Resets of several pins may also overlap in any order later on.
+
+After core_rst_n is released the histogram runs its clear sweep by itself for 128 core cycles, during which STATUS
+reads 0x00000004. An arm accepted during the sweep arms the trigger at once and starts the histogram after the
+sweep. Each port accepts a transfer in its first cycle in which the logic behind it is out of reset. axil_awready
+and axil_arready rise once both cfg and core are out of reset as seen by cfg, and acq_ready once both rd and core
+are out of reset as seen by rd.
+
+.. list-table:: Minimum reset pulse (from the specification)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - pin
+     - minimum low pulse
+     - longest chain that the pulse must cover
+   * - core_rst_n
+     - 64 ns
+     - about 19 ns, made of the core synchronizer (2 ns), the 8-cycle core reset delay (8 ns), the first reset
+       edge at every flop through the clock gates (1 ns), the reset pointers through the rd synchronizers (5.5 ns)
+       and the rd logic behind them (2.5 ns)
+   * - rd_rst_n
+     - 64 ns
+     - about 12 ns
+   * - smp_rst_n
+     - 64 ns
+     - about 7 ns
+   * - cfg_rst_n
+     - 64 ns
+     - about 6 ns
+
+64 ns is 64 core, 32 cfg and 26 rd cycles, more than three times the longest chain, which leaves margin for the
+reset source's own tolerance. Core logic enters reset 8 core cycles after its synchronizer output asserts, so that
+commands accepted on the other clocks before their ports close still reach it. In shift mode the synchronizers
+are bypassed and the reset pins act directly on the logic.
+
+Ports
+-----
+
+The budgets below are those that the block was signed off with. Every signal input is driven by
+BUFx4_ASAP7_75t_R and every output is loaded with 10 fF in the constraints. Except on the sample bus, a budget
+counts from the mean clock arrival at the block's registers and not from the edge at the clock pin. The SDC names
+a register nearest that mean as the reference pin of each input and output delay, so a budget is the time outside
+the block measured from the edge as the block's registers see it. A chip register balanced to the copy's mean
+register latency (see `Insertion delay`_) therefore has exactly the budget. The sample bus is timed at the pins,
+because its clock is forwarded with it.
+
+An input's maximum delay is the latest time after the reference edge at which the data may arrive at the pin, and
+its minimum delay the earliest time at which it may change. An output's maximum delay is the time that the
+receiver needs before the next reference edge, and its minimum delay the receiver's hold time after the edge.
+
+.. list-table:: Port budgets as signed off (constraints/kapok_trig_func.sdc and kapok_trig_shift.sdc)
+   :header-rows: 1
+   :widths: 20 32 11 12 12 13
+
+   * - interface
+     - ports
+     - clock
+     - input max, min (ps)
+     - output max, min (ps)
+     - counted from
+   * - sample bus, west
+     - smp_data[255:0], smp_valid
+     - smp_clk
+     - 450, 60
+     -
+     - the edge at the smp_clk pin
+   * - trigger, east
+     - trg_pulse, trg_index[4:0], trg_tag[15:0]
+     - core_clk
+     -
+     - 500, 0
+     - mean register arrival
+   * - readout and acquisition control, east
+     - axis_tready, acq_arm, acq_stop
+     - rd_clk
+     - 1,100, 0
+     -
+     - mean register arrival
+   * - readout and acquisition control, east
+     - axis_tdata[63:0], axis_tvalid, axis_tlast, acq_ready
+     - rd_clk
+     -
+     - 1,100, 0
+     - mean register arrival
+   * - registers, north
+     - axil_awaddr, axil_awvalid, axil_wdata, axil_wstrb, axil_wvalid, axil_bready, axil_araddr, axil_arvalid,
+       axil_rready
+     - cfg_clk
+     - 900, 0
+     -
+     - mean register arrival
+   * - registers, north
+     - axil_awready, axil_wready, axil_bresp, axil_bvalid, axil_arready, axil_rdata, axil_rresp, axil_rvalid
+     - cfg_clk
+     -
+     - 900, 0
+     - mean register arrival
+   * - resets
+     - smp_rst_n, core_rst_n, cfg_rst_n, rd_rst_n
+     - own domain
+     - 1.0 ns bound to the first synchronizer stage, no hold
+     -
+     - the pin
+   * - scan, shift mode
+     - scan_in[15:0] and every functional input
+     - scan_clk
+     - 3,000, 0
+     -
+     - mean register arrival
+   * - scan, shift mode
+     - scan_out[15:0] and every functional output
+     - scan_clk
+     -
+     - 3,000, 0
+     - mean register arrival
+
+The shift budgets are 30% of the scan_clk period each way. In functional mode the constraints hold scan_mode,
+scan_en and scan_in[15:0] at 0, so the chip must drive them to 0 there. The margin left at each interface follows.
+
+.. list-table:: Worst port slack in functional mode, in ps (R4 sign-off)
+   :header-rows: 1
+   :widths: 30 12 10 12 10 26
+
+   * - interface
+     - setup
+     - corner
+     - hold
+     - corner
+     - worst hold path
+   * - sample bus inputs
+     - 87.1
+     - FF
+     - 345.1
+     - SS
+     - smp_data[188]
+   * - trigger outputs
+     - 306.1
+     - SS
+     - 48.8
+     - FF
+     - trg_pulse
+   * - readout and acquisition inputs
+     - 677.5
+     - SS
+     - 15.4
+     - FF
+     - acq_stop to u_acq.stop_toggle_q
+   * - readout and acquisition outputs
+     - 924.8
+     - SS
+     - 86.1
+     - FF
+     - axis_tdata[57]
+   * - register inputs
+     - 571.5
+     - SS
+     - 48.2
+     - FF
+     - axil_wvalid
+   * - register outputs
+     - 787.4
+     - SS
+     - 50.5
+     - FF
+     - axil_rdata[22]
+   * - resets, to the 1.0 ns bound
+     - 837.6
+     - SS
+     - none
+     -
+     - no hold check
+
+In shift mode the worst port hold is at FF, -0.2 ps from scan_in[5] to u_csr.lane_slot[20]/SI, which is a listed
+miss in signoff/pending. The next are 3.8 ps at axil_wvalid and 16.0 ps at scan_out[15].
+
+Scan
+----
+
+Every flop is a scan flop, and the block's 9,686 flops form 16 chains from scan_in[i] to scan_out[i]. The chains
+were stitched by location after global placement (flow/scan_stitch.tcl, FLW-0762 and FLW-0763 in the placement
+log), in four columns by x, each cut in four by y. Every chain starts with all its falling-edge flops, followed by
+one clock tree after another, and a lockup latch (DLLx1, transparent while its clock is low) clocked by the tree
+that is left joins two trees. Each scan_in pin drives its chain through a BUFx2 beside the pin, and each scan_out
+pin is driven through a BUFx2 from an AND gate with scan_en, so scan_out is low outside shift.
+
+.. list-table:: Scan chains (R4 final netlist, traced by scripts/scan_chains.py in make scan-sim)
+   :header-rows: 1
+   :widths: 8 10 50 20 12
+
+   * - chain
+     - flops
+     - segments in shift order, by tree
+     - lockup latches
+     - scan_out
+   * - 0
+     - 606
+     - smp_clk falling edge 75, core_clk 224, smp_clk 307
+     - scan_lockup_0, 1
+     - as scan_in
+   * - 1
+     - 606
+     - smp_clk falling edge 55, core_clk 337, smp_clk 214
+     - scan_lockup_2, 3
+     - as scan_in
+   * - 2
+     - 606
+     - smp_clk falling edge 50, core_clk 347, smp_clk 209
+     - scan_lockup_4, 5
+     - as scan_in
+   * - 3
+     - 606
+     - smp_clk falling edge 77, core_clk 224, smp_clk 305
+     - scan_lockup_6, 7
+     - as scan_in
+   * - 4
+     - 606
+     - cfg_clk 20, core_clk 586
+     - scan_lockup_8
+     - as scan_in
+   * - 5
+     - 606
+     - cfg_clk 23, core_clk 583
+     - scan_lockup_9
+     - as scan_in
+   * - 6
+     - 605
+     - cfg_clk 13, core_clk 592
+     - scan_lockup_10
+     - inverted
+   * - 7
+     - 605
+     - cfg_clk 30, core_clk 575
+     - scan_lockup_11
+     - inverted
+   * - 8
+     - 605
+     - core_clk 605
+     - none
+     - inverted
+   * - 9
+     - 605
+     - cfg_clk 72, core_clk 533
+     - scan_lockup_12
+     - inverted
+   * - 10
+     - 605
+     - cfg_clk 56, core_clk 549
+     - scan_lockup_13
+     - inverted
+   * - 11
+     - 605
+     - cfg_clk 473, core_clk 132
+     - scan_lockup_14
+     - inverted
+   * - 12
+     - 605
+     - core_clk 605
+     - none
+     - inverted
+   * - 13
+     - 605
+     - core_clk 520, rd_clk 85
+     - scan_lockup_15
+     - inverted
+   * - 14
+     - 605
+     - cfg_clk 36, core_clk 512, rd_clk 57
+     - scan_lockup_16, 17
+     - inverted
+   * - 15
+     - 605
+     - cfg_clk 96, core_clk 505, rd_clk 4
+     - scan_lockup_18, 19
+     - inverted
+
+The first segment of chains 0 to 3 holds the 257 falling-edge capture flops of the sample bus. There are 20 lockup
+latches in all. Each chain's delay in cycles equals its flop count, and ``make scan-sim`` passed on R4's final
+netlist with every chain shifting at 100 MHz.
+
+.. list-table:: Scan pins by mode
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - pin
+     - functional mode
+     - shift mode
+   * - scan_mode
+     - 0
+     - 1, static. It selects scan_clk at all four clock roots and takes the resets from the pins
+   * - scan_en
+     - 0
+     - 1. It opens every clock gate and selects every flop's scan input
+   * - scan_clk
+     - held low
+     - 100 MHz
+   * - scan_in[15:0]
+     - 0
+     - changes in the low phase of scan_clk, three quarters of the period after the rising edge
+   * - scan_out[15:0]
+     - held at 0 by the AND gate
+     - sampled just before each rising edge of scan_clk
+
+The root muxes are plain gates (``clock_mux``) with no glitch protection, so scan_mode may change only while the
+clocks at the block are stopped. The shift constraints hold scan_en at 1 and do not time its changes, so it too
+changes only with scan_clk stopped. Capture mode is not signed off. After a return to functional mode every
+register holds chain data, and the block needs a reset of all four domains.
+
+Joining chains
+~~~~~~~~~~~~~~
+
+The chip may drive each chain from a scan input of its own or join chains of the four copies into longer ones.
+Chains 0 to 3 must then begin a joined chain, driven straight from a chip scan input that changes in the low phase
+of scan_clk as the tester does. Their first segment is falling-edge flops, and a rising-edge flop ahead of it, as
+at the end of every chain, would pass a bit to it in half a cycle, so the joined chain would be one cycle shorter
+than its flop count. Chains 4 to 15 start with rising-edge flops and may follow any chain.
+
+Each join goes through a lockup latch (DLLx1 or alike, transparent while scan_clk is low), placed beside the
+scan_out pin of the copy that drives it and clocked from that copy's scan_clk branch. The latch holds the bit
+through the high phase, so hold at the next copy's first flop does not depend on the skew between the two copies'
+scan_clk trees, whose registers spread over about 240 ps within one copy at SS. Outside shift, scan_out is 0 and
+the latch passes it while scan_clk rests low, so the next copy's scan_in stays at 0 as the functional constraints
+assume. A joined chain's delay in cycles is the sum of its chains' flop counts, and it inverts when an odd number
+of its chains invert. The chip times each join in its own shift-mode analysis.
+
+Keep-out and supply
+-------------------
+
+The keep-out is reserved for the sample-clock PLL's loop filter. It takes a fifth of the width and a quarter of the
+height at the south-west corner, rounded out to the site and row grid. Nothing of the block lies in it on M1 to
+M7. The block's M8 and M9 supply straps cross it.
+
+.. list-table:: Keep-out (R4, make check-keepout)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - placement blockage
+     - (0, 0) to (34.398, 35.910) um from the die's south-west corner
+   * - wire blockage on M1 to M7
+     - (0, 0) to (34.398, 35.874) um
+   * - cells, signal wires and supply shapes on M1 to M7 in it
+     - none
+   * - supply shapes on M8 and M9 crossing it
+     - 30
+
+The LEF abstract blocks every layer over the whole outline, the keep-out included. To place the loop filter there,
+the chip needs an abstract in which the keep-out is left open on M1 to M7.
+
+The static IR drop of the block was computed with each rail fed at fixed points on M9, at the crossings of the
+rail's M8 and M9 straps (2.0 um wide, every 10.8 um), as the chip's bumps would feed it. These are the
+``[power]`` sources of signoff/kapok_trig.toml, one per rail every 43.2 um each way. The chip must feed each copy
+at these points or denser.
+
+.. list-table:: Supply feed points assumed by the IR drop figure (signoff/kapok_trig.toml)
+   :header-rows: 1
+   :widths: 10 10 40 30 10
+
+   * - rail
+     - layer
+     - x (um)
+     - y (um)
+     - points
+   * - VDD
+     - M9
+     - 29.608, 72.808, 116.008, 159.208
+     - 8.48, 51.68, 94.88, 138.08
+     - 16
+   * - VSS
+     - M9
+     - 26.008, 69.208, 112.408, 155.608
+     - 26.48, 69.68, 112.88
+     - 12
+
+Each rail takes every combination of its x and y values. Two points lie over the keep-out, VDD at (29.608, 8.48)
+and VSS at (26.008, 26.48).
+
+.. list-table:: Power and static IR drop (R4 sign-off)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power
+     - 86.6 mW at TT in functional mode, with the activity of the bench's workload run, 1.5 mW added for each
+       histogram macro and 0.5 mW for the event macro. The macros take 60.5 mW of it
+   * - VDD drop
+     - 1.72% of the 0.70 V TT supply (12.1 mV), at u_hist.bank[5]'s macro
+   * - VSS drop
+     - 1.99% (14.0 mV), at u_hist.bank[5]'s macro
+   * - limit
+     - 3% per rail
+
+The drop was computed with ideal supplies at the feed points. The chip's own grid drops further on the way to
+those points, under the current of all four copies (about 346 mW together), and the two drops add. If the chip
+holds each rail to 3% in all, its grid may drop at most 1.28% on VDD and 1.01% on VSS at a copy's feed points. The
+power and the drop rest on the typical-only macro views and are estimates.
+
+Hold margin at the top
+----------------------
+
+The block's worst hold slack in each mode and corner is the margin left for the chip's flat timing. Flat timing at
+the top reads a few picoseconds worse than the block alone, because the block's pins then see the chip's drivers,
+wires and clock slews in place of the BUFx4 and 10 fF of its own constraints.
+
+.. list-table:: Worst hold slack, in ps (R4 sign-off, extracted parasitics, 5% derates, 10 ps uncertainty)
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - mode
+     - corner
+     - slack
+     - endpoint
+   * - func
+     - SS
+     - 23.4
+     - interp[3].u_interp.rest_2_q[6], from u_compact.x_slot[28]
+   * - func
+     - TT
+     - 14.6
+     - interp[0].u_interp.slot_1_q[4], from u_match.index_q[0]
+   * - func
+     - FF
+     - 7.9
+     - u_hist.bank[1]'s macro pin wdata_in[37], from u_hist.bank[1].u_bank.last_word_q[36]
+   * - shift
+     - SS
+     - 23.4
+     - as in functional mode
+   * - shift
+     - TT
+     - 12.3
+     - u_csr.lane_slot[20]/SI, from scan_in[5]
+   * - shift
+     - FF
+     - -0.2
+     - u_csr.lane_slot[20]/SI, from scan_in[5] (a listed miss)
+
+At FF in functional mode the endpoint classes keep 7.9 ps at macro pins, 8.9 ps on scan paths, 10.0 ps at other
+flops and 23.7 ps at domain crossings (runs/hold_report.rst). The functional FF margin is thus a few picoseconds
+and the shift FF margin is already spent. The chip therefore repairs hold on its own side of the ports rather
+than counting on the block's margin, and checks the scan pins again in its flat analysis.
+
+SRAM macros
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - instance
+     - macro
+     - clocks
+   * - u_hist.bank[0] to bank[7], u_bank.u_mem.u_ram
+     - fakeregfile_128x64
+     - rclk and wclk on core_clk
+   * - u_event.u_ram
+     - fakeregfile_64x64
+     - wclk on core_clk, rclk on rd_clk
+
+The kit ships a typical Liberty view alone for both macros, with fixed delays (218 ps clock to data, 50 ps setup
+and hold), and it serves at SS, TT and FF. The constraints derate the macros' cell delays by 10% (0.90 early,
+1.10 late) and their checks by 10% late. Every figure that rests on the macros is therefore an estimate. These are
+the hold slack at macro pins (among them the functional FF worst of 7.9 ps), the bank path's setup (+16.1 ps at
+SS, the functional worst at flop and macro endpoints), the power and the IR drop, and the macros' share of the
+Liberty views. The chip's flat analysis should use the same macro views with the same derate.
+
+Histogram update drops
+----------------------
+
+Each valid word offers eight samples to the histogram, one for each lane, and each bank takes one update per
+cycle. A sample's bank is ``{phase[5:4], r[3]}``, the quarter of the UI that it falls in and the side of the
+threshold that its level lies on, so two lanes meet when they fall in the same quarter on the same level. The
+lowest lane wins, and the others are dropped and counted in DROP_COUNT.
+
+The default lane slots ``4i + (i mod 4)`` are placed for 8 Gb/s, four samples to the UI. Lanes 0 to 3 then fall in
+four different quarters for any NCO phase, and lane i + 4 lies exactly 4 UI after lane i, in the same quarter.
+Only lanes i and i + 4 meet, and only when their bits are equal, which on random data is half the time, so two
+updates in eight are dropped. The 24.2% that the bench reports as ``FIGURE drop_fraction`` comes from its
+histogram run at 8 Gb/s (NCO_FREQ = 0x4000, levels near 0x50 and 0xD0), not from the workload run.
+
+At 6 Gb/s a sample period is 3/16 UI. Slots 0, 5, 10 and 15 then lie 0, 15/16, 14/16 and 13/16 UI after slot 0
+(mod 1), and slots 16 to 31 repeat these phases, since 16 samples are exactly 3 UI. All eight lanes fall within
+3/16 UI, in one quarter or two, so at most four banks are in reach and about 60% of the updates are dropped. The
+reference model drops 63.9% in the bench's workload case at 6 Gb/s. While the data is locked to the sample clock
+the lanes keep these phases, so the histogram fills only a strip of the eye, 16 of the 64 phase columns in the
+workload case.
+
+The figures below come from ``python3 model/hist_drops.py``, with levels at 0x40 and 0xC0, the threshold at 0x80,
+0.08 UI peak jitter and an open-loop NCO at the exact rate, over 64 data phases of 250 words each. The random
+pattern is random bytes in 8b/10b, the clock-like pattern is D21.5 with a K28.5 in every 16 symbols, and the long
+runs are repeated K28.7 (runs of five). The last three columns give, for the random pattern, the share of offered
+samples that is kept on the levels (within 0x10 of either), on the edges (0x60 to 0x9F) and in each phase column
+(lowest to highest).
+
+.. list-table:: Dropped updates with the default lane slots (reference model)
+   :header-rows: 1
+   :widths: 8 12 14 12 12 10 10 14
+
+   * - Gb/s
+     - random
+     - random, by data phase
+     - clock-like
+     - long runs
+     - kept, levels
+     - kept, edges
+     - kept, by phase column
+   * - 1
+     - 42.0%
+     - 38.9% to 49.9%
+     - 37.4%
+     - 47.3%
+     - 0.58
+     - 0.69
+     - 0.13 to 0.90
+   * - 2
+     - 32.8%
+     - 16.6% to 40.3%
+     - 22.3%
+     - 49.5%
+     - 0.67
+     - 0.71
+     - 0.61 to 0.73
+   * - 3
+     - 42.3%
+     - 19.7% to 53.3%
+     - 41.5%
+     - 53.6%
+     - 0.57
+     - 0.63
+     - 0.44 to 0.79
+   * - 4
+     - 30.3%
+     - 20.2% to 39.8%
+     - 51.5%
+     - 36.4%
+     - 0.70
+     - 0.68
+     - 0.66 to 0.73
+   * - 5
+     - 26.0%
+     - 19.4% to 35.0%
+     - 24.4%
+     - 24.2%
+     - 0.74
+     - 0.75
+     - 0.37 to 0.85
+   * - 6
+     - 59.7%
+     - 50.8% to 75.0%
+     - 57.1%
+     - 60.2%
+     - 0.40
+     - 0.43
+     - 0.28 to 0.63
+   * - 8
+     - 24.2%
+     - 22.9% to 25.9%
+     - 45.1%
+     - 10.0%
+     - 0.76
+     - 0.75
+     - 0.74 to 0.77
+
+The drops bias the bins. A lane loses only when a lower lane in its bank carries the same level, and that depends
+on the bits under both lanes, so the share kept differs between lanes, between phase columns and, at one phase,
+between amplitudes. Lane 0 keeps every sample, while at 6 Gb/s lanes 5 and 6 keep 5% and 7% of theirs on random
+data. Only at 8 Gb/s on random data is the share kept nearly the same in every phase column. Repetitive data moves
+the drop share in either direction, to 45% for the clock-like pattern and 10% for long runs at 8 Gb/s. Because
+DROP_COUNT is one total and not a count per bin, a dump cannot be scaled back to the offered distribution, and
+the eye's shape is trustworthy only where drops are few.
+
+The lane slots are registers, so they can be set for the rate. At 6 Gb/s the slots 0, 6, 12, 2, 8, 14, 4 and 10
+(LANE_SLOT_LO = 0x020C0600, LANE_SLOT_HI = 0x0A040E08) place the lanes at eight phases 1/8 UI apart, two in each
+quarter. They drop 20.4% on random data (18.6% to 22.4% over data phase) and keep 0.63 to 0.95 of the samples in
+each phase column. The same slots drop 63.6% at 1 Gb/s and 50.7% at 8 Gb/s.
+
+Measurements
+------------
+
+The clock latencies and the slack between cfg_clk and core_clk were measured on R4's routed database
+(``6_final.odb``) with its SPEF (``6_final.spef``), in one openroad session for each corner and mode, with two
+threads. Each session read that corner's Liberty with ``read_corner_libs`` from scripts/corner_libs.tcl, in shift
+mode with ``read_view_libs`` from scripts/view_libs.tcl instead, whose clock gate arcs pass scan_clk while scan_en
+is 1. It then read the database, the SPEF and the mode's SDC, and propagated the clocks. For every register clock
+pin it took the early and the late latency of the active edge with the ``clock_arrival`` procedures of
+/opt/signoff/sdc.tcl, which the SDC sources and which set the reference of the port budgets. Each flop was assigned
+to a tree by following its clock net up through buffers, inverters and clock gates to the root mux. The slack
+between cfg_clk and core_clk is that of the worst register-to-register path between the two clocks, found with
+``find_timing_paths``, leaving out the lockup latches, whose paths carry exceptions. The sessions reproduce the
+sign-off's worst hold slack in every mode and corner, its mean arrivals to 0.1 ps, and the insertion delays of
+``make check-clocks``. The measuring script is not kept in the repository.
+
+The remaining figures are read from R4's own reports, namely the sign-off timing (``timing/MODE/CORNER/hold.rpt``,
+``setup.rpt`` and ``sta.tsv``), its power, IR drop and clock checks, the project's check_clocks output per corner,
+``make check-keepout``, ``make scan-sim``, the LEF that ``make views`` wrote, and the placement log of the scan
+stitch. The histogram drops come from the reference model, not from a run of the flow.
