@@ -4,13 +4,15 @@ kapok_trig integration
 The scope ASIC places four copies of kapok_trig, one for each input channel. Each copy is a hard block with a die
 of 171.936 x 143.100 um, signal pins on its west, east and north edges, supply pins on its M9 straps and a keep-out
 in its south-west corner for the sample-clock PLL's loop filter. ``make views`` writes the files that the chip
-reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF in functional mode, the
-netlist, the SPEF and the SDC of both modes.
+reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF in functional and in scan
+shift mode, the netlist, the SPEF and the SDC of both modes. It checks every Liberty model against the block's own
+timing in the model's mode and corner.
 
-Figures are from run R4 (RTL of commit d11ac9b, flow of commit a9f5f6d), recorded in runs/r4_gate_copies.rst, and
-each table names its source. R4 is not signed off. Its misses are one shift-mode hold endpoint at FF, the slew of
-one net and the clock of one macro pin, each within a few picoseconds of its limit. Ports, registers and transfers
-are given in *kapok_trig interface*, and the function behind them in *kapok_trig specification*.
+Figures are from run R6, a build of commit e2aee19 from a clean clone through the flow, the ECO and sign-off,
+recorded in runs/r6_closure.rst, and each table names its source. The ECO changed three macro clock buffers from
+LVT to RVT on the routed database and nothing else. R6 meets every target of the specification, and the release
+verdict is recorded in *kapok_trig release 1.0*. Ports, registers and transfers are given in *kapok_trig
+interface*, and the function behind them in *kapok_trig specification*.
 
 Views
 -----
@@ -22,21 +24,103 @@ Views
    * - file
      - contents
    * - kapok_trig.gds
-     - the routed layout
+     - the routed layout after the ECO
    * - kapok_trig.lef
      - the abstract. M1 to M9 are blocked over the whole outline, the keep-out included, and the supplies are pins
        on the M9 straps
-   * - kapok_trig_SS.lib, kapok_trig_TT.lib, kapok_trig_FF.lib
-     - functional-mode timing models, each written with that corner's cell Liberty and the SPEF, clocks
-       propagated. They leave out the ports' driving cells, the derates and the clock uncertainty, which the chip
-       applies itself. Clock to output is the latest arrival, for hold too. Scan ports have no arcs
+   * - kapok_trig_func_SS.lib, kapok_trig_func_TT.lib, kapok_trig_func_FF.lib
+     - functional-mode timing models. They have no scan arcs, since this mode holds scan_mode and scan_en at 0
+   * - kapok_trig_shift_SS.lib, kapok_trig_shift_TT.lib, kapok_trig_shift_FF.lib
+     - scan shift mode timing models, with setup and hold arcs from every scan_in pin to scan_clk and an arc from
+       scan_clk to every scan_out pin. In this mode the reset pins reach acq_ready, axis_tvalid, axil_awready,
+       axil_wready and axil_arready directly, so these models also have arcs from the reset pins to them
    * - kapok_trig.v, kapok_trig.spef
      - the final netlist and its extracted parasitics, for flat timing at the top
    * - kapok_trig_func.sdc, kapok_trig_shift.sdc
      - the block's constraints for functional and scan shift mode
 
-The SRAM macros inside the block have a typical view alone, so every model's share from them is an estimate (see
-`SRAM macros`_).
+Each model is written in an openroad session of its own, with that corner's cell Liberty alone, the SPEF and
+propagated clocks. The models are written from the mode's constraints without ``set_driving_cell``, because
+``write_timing_model`` would otherwise count the clock pin's driver into every arc. They therefore leave out the
+ports' driving cells, and also the derates and the clock uncertainty, which the chip applies itself. Setup and
+hold are single values for each input edge and clock edge, and clock to output is the latest arrival, for hold
+too. The shift sessions read the kit's sequential Liberty with the condition removed from the clock gates' falling
+clock arc. With scan_en at 1 that condition always holds and OpenSTA would then drop the gate's plain arc, so no
+flop behind a gate would be clocked.
+
+``make views`` compares every setup, hold, clock to output, input to output and clock insertion arc of each model
+with the block's own timing in a session of its own, at the model's mode and corner, from the same constraints
+without derates and with zero uncertainty. An arc without its match fails, as does a difference over 3 ps. The
+delay tables are read again with 10 fF more on every output, within 10 ps, since a table moves only the driver's
+delay with the load and not the wire's. Every model of R6 passed.
+
+.. list-table:: Liberty models against the block's own timing (R6, make views)
+   :header-rows: 1
+   :widths: 18 10 10 12 12 12 12 14
+
+   * - model
+     - setup arcs
+     - hold arcs
+     - clock to output arcs
+     - input to output arcs
+     - largest difference (ps)
+     - largest difference at 10 fF more (ps)
+     - earliest clock to output before the latest (ps)
+   * - func_SS
+     - 660
+     - 642
+     - 256
+     - none
+     - 0.00
+     - -4.90
+     - 114.6
+   * - func_TT
+     - 660
+     - 642
+     - 256
+     - none
+     - 0.00
+     - -6.39
+     - 71.5
+   * - func_FF
+     - 660
+     - 642
+     - 256
+     - none
+     - 0.00
+     - -7.64
+     - 48.0
+   * - shift_SS
+     - 682
+     - 682
+     - 286
+     - 18
+     - 0.00
+     - -4.90
+     - 93.5
+   * - shift_TT
+     - 682
+     - 682
+     - 286
+     - 18
+     - 0.00
+     - -6.39
+     - 63.3
+   * - shift_FF
+     - 682
+     - 682
+     - 286
+     - 18
+     - 0.00
+     - -7.64
+     - 47.6
+
+The largest differences at 10 fF more are at axis_tdata[62]. In the shift models all 16 scan_in pins have setup and
+hold arcs to scan_clk, and all 16 scan_out pins an arc from it. Because a clock to output arc gives the latest
+arrival, the earliest arrival at an output can be up to 114.6 ps sooner (acq_ready in functional mode at SS, and
+93.5 ps at axil_arready in shift mode). Hold at the top should therefore be checked with the netlist and the SPEF,
+not with the models. The SRAM macros inside the block have a typical view alone, so every model's share from them
+is an estimate (see `SRAM macros`_).
 
 Clocks
 ------
@@ -71,7 +155,7 @@ Clocks
      - 10 ns
      - from the tester, shift mode only
 
-In R4's LEF, core_clk, scan_clk and cfg_clk lie on the north edge at x = 84.816, 85.968 and 87.120 um and rd_clk
+In R6's LEF, core_clk, scan_clk and cfg_clk lie on the north edge at x = 84.816, 85.968 and 87.120 um and rd_clk
 at x = 169.344 um, all on M5. smp_clk lies on the west edge at y = 36.624 um, on M4. Each clock passes a
 ``clock_mux`` at its root that selects scan_clk while scan_mode is 1.
 
@@ -87,7 +171,7 @@ rising edges coincide at the pins. An offset between the pins comes out of the s
 If cfg_clk arrives late, paths from cfg_clk to core_clk lose setup and paths from core_clk to cfg_clk lose hold. If
 it arrives early, the opposite pair loses.
 
-.. list-table:: Worst slack of register paths between cfg_clk and core_clk, in ps (R4, functional mode)
+.. list-table:: Worst slack of register paths between cfg_clk and core_clk, in ps (R6, functional mode)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -99,34 +183,34 @@ it arrives early, the opposite pair loses.
      - limits cfg_clk
    * - cfg_clk to core_clk
      - setup
-     - 17.5
-     - 284.9
-     - 424.3
+     - 14.7
+     - 272.8
+     - 411.7
      - late
    * - cfg_clk to core_clk
      - hold
-     - 48.6
-     - 33.5
-     - 20.4
+     - 44.7
+     - 29.7
+     - 17.1
      - early
    * - core_clk to cfg_clk
      - setup
-     - 388.9
-     - 580.9
-     - 684.9
+     - 398.1
+     - 586.2
+     - 688.1
      - early
    * - core_clk to cfg_clk
      - hold
-     - 72.4
-     - 43.3
-     - 24.5
+     - 79.9
+     - 48.2
+     - 27.4
      - late
 
 The closest paths are u_csr.mask_slope[0] to u_mask.region_q[1][23] (setup at SS) and u_csr.cmd[3] to
 u_cmd_pulse.cmd_seen_q[3] (hold at FF). The chip must therefore hold the rising edge of cfg_clk at its pin within
-17.5 ps after and 20.4 ps before the rising edge of core_clk at its pin, at every corner. The 30 ps setup and
+14.7 ps after and 17.1 ps before the rising edge of core_clk at its pin, at every corner. The 30 ps setup and
 10 ps hold uncertainty of the block's constraints are already held back and are not part of this window. Inside
-the block the cfg_clk tree is padded at its root so that its mean arrival follows core_clk's, 16.1 ps later at SS
+the block the cfg_clk tree is padded at its root so that its mean arrival follows core_clk's, 13.2 ps later at SS
 (see `Insertion delay`_).
 
 Insertion delay
@@ -140,7 +224,7 @@ and the late latency of each register, and the earliest and latest figures are t
 late latency. Falling-edge flops are counted from the falling edge. The latest figure at SS is the insertion delay
 that ``make check-clocks`` judges (350 ps limit for core_clk and smp_clk).
 
-.. list-table:: Register clock latency in functional mode, in ps (R4, flops only)
+.. list-table:: Register clock latency in functional mode, in ps (R6, flops only)
    :header-rows: 1
    :widths: 20 12 12 18 18 18
 
@@ -153,80 +237,80 @@ that ``make check-clocks`` judges (350 ps limit for core_clk and smp_clk).
    * - core_clk
      - SS
      - 7,429
-     - 290.8
-     - 252.0
-     - 334.6
+     - 287.7
+     - 247.0
+     - 332.5
    * - core_clk
      - TT
      - 7,429
-     - 212.6
-     - 183.6
-     - 242.8
+     - 210.8
+     - 179.9
+     - 241.7
    * - core_clk
      - FF
      - 7,429
-     - 169.3
-     - 145.4
-     - 192.6
+     - 167.9
+     - 142.3
+     - 191.3
    * - cfg_clk
      - SS
      - 819
-     - 306.9
-     - 276.6
-     - 339.4
+     - 300.9
+     - 268.7
+     - 329.7
    * - cfg_clk
      - TT
      - 819
-     - 226.9
-     - 204.8
-     - 251.5
+     - 222.8
+     - 199.1
+     - 244.8
    * - cfg_clk
      - FF
      - 819
-     - 182.2
-     - 164.2
-     - 202.0
+     - 178.9
+     - 159.8
+     - 197.0
    * - smp_clk
      - SS
      - 1,292
-     - 174.5
-     - 153.4
-     - 204.2
+     - 173.7
+     - 153.5
+     - 201.8
    * - smp_clk
      - TT
      - 1,292
-     - 127.0
-     - 112.2
-     - 145.8
+     - 126.8
+     - 112.8
+     - 144.3
    * - smp_clk
      - FF
      - 1,292
      - 100.7
-     - 89.2
-     - 113.6
+     - 90.0
+     - 112.6
    * - rd_clk
      - SS
      - 146
      - 138.5
-     - 125.4
-     - 158.4
+     - 125.6
+     - 157.3
    * - rd_clk
      - TT
      - 146
      - 101.9
-     - 92.2
-     - 117.2
+     - 92.4
+     - 116.2
    * - rd_clk
      - FF
      - 146
      - 82.1
-     - 74.2
-     - 95.1
+     - 74.3
+     - 94.1
 
 In shift mode scan_clk runs through all four functional trees behind their root muxes, so each copy has four
 scan_clk branches of different latency.
 
-.. list-table:: Register clock latency of scan_clk in shift mode, in ps (R4, flops only)
+.. list-table:: Register clock latency of scan_clk in shift mode, in ps (R6, flops only)
    :header-rows: 1
    :widths: 20 12 12 18 18 18
 
@@ -239,97 +323,97 @@ scan_clk branches of different latency.
    * - all trees
      - SS
      - 9,686
-     - 362.5
-     - 219.7
-     - 459.2
+     - 356.2
+     - 216.0
+     - 446.9
    * - all trees
      - TT
      - 9,686
-     - 264.4
-     - 160.9
-     - 338.4
+     - 260.2
+     - 158.3
+     - 329.7
    * - all trees
      - FF
      - 9,686
-     - 208.8
-     - 127.7
-     - 269.8
+     - 205.9
+     - 126.1
+     - 263.6
    * - core_clk tree
      - SS
      - 7,429
-     - 372.8
-     - 328.0
-     - 422.6
+     - 366.7
+     - 320.0
+     - 417.5
    * - core_clk tree
      - TT
      - 7,429
-     - 271.7
-     - 238.4
-     - 306.1
+     - 267.8
+     - 232.7
+     - 302.9
    * - core_clk tree
      - FF
      - 7,429
-     - 214.6
-     - 187.6
-     - 240.9
+     - 211.8
+     - 183.2
+     - 238.2
    * - cfg_clk tree
      - SS
      - 819
-     - 418.8
-     - 380.6
-     - 459.2
+     - 410.2
+     - 370.1
+     - 446.9
    * - cfg_clk tree
      - TT
      - 819
-     - 308.1
-     - 280.3
-     - 338.4
+     - 302.0
+     - 272.6
+     - 329.7
    * - cfg_clk tree
      - FF
      - 819
-     - 245.6
-     - 223.3
-     - 269.8
+     - 241.1
+     - 217.6
+     - 263.6
    * - smp_clk tree
      - SS
      - 1,292
-     - 281.9
-     - 251.2
-     - 331.8
+     - 275.3
+     - 245.7
+     - 322.9
    * - smp_clk tree
      - TT
      - 1,292
-     - 204.3
-     - 183.0
-     - 236.2
+     - 199.6
+     - 179.4
+     - 229.5
    * - smp_clk tree
      - FF
      - 1,292
-     - 160.5
-     - 144.2
-     - 183.0
+     - 157.2
+     - 142.0
+     - 177.9
    * - rd_clk tree
      - SS
      - 146
-     - 239.7
-     - 219.7
-     - 266.5
+     - 235.7
+     - 216.0
+     - 261.3
    * - rd_clk tree
      - TT
      - 146
-     - 175.4
-     - 160.9
-     - 195.6
+     - 172.6
+     - 158.3
+     - 191.8
    * - rd_clk tree
      - FF
      - 146
-     - 139.3
-     - 127.7
-     - 156.0
+     - 137.5
+     - 126.1
+     - 153.2
 
 The sign-off's port reference also counts the lockup latches of the scan chains, which moves the means by at most
-0.5 ps. At SS its means are 290.8 ps for core_clk, 307.4 ps for cfg_clk, 174.5 ps for smp_clk, 138.5 ps for rd_clk
-and 362.7 ps for scan_clk in shift mode. How these figures were measured is given under `Measurements`_.
+0.5 ps. At SS its means are 287.8 ps for core_clk, 301.4 ps for cfg_clk, 173.8 ps for smp_clk, 138.5 ps for rd_clk
+and 356.3 ps for scan_clk in shift mode. How these figures were measured is given under `Measurements`_.
 
 Sample clock
 ~~~~~~~~~~~~
@@ -345,10 +429,10 @@ The sample bus is timed at the pins against the rising edge of smp_clk at its pi
 minimum input delay. A word is thus valid at the pins from 450 ps to 1,060 ps after the rising edge that it belongs
 to. The chip must route smp_clk and the 257 data pins from the deserializer so that this window holds at the
 block's pins. The block captures the bus on the falling edge of smp_clk, at 500 ps plus the capture flops' latency
-L, which meets setup for L above about 50 ps and hold for L below about 550 ps. In R4 the smp_clk tree reaches its
-flops between 89.2 ps (FF, early) and 204.2 ps (SS, late), the latest at a capture flop.
+L, which meets setup for L above about 50 ps and hold for L below about 550 ps. In R6 the smp_clk tree reaches its
+flops between 90.0 ps (FF, early) and 201.8 ps (SS, late), the latest at a capture flop.
 
-.. list-table:: Sample bus slack at the capture flops, in ps (R4 sign-off, functional mode)
+.. list-table:: Sample bus slack at the capture flops, in ps (R6 sign-off, functional mode)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -358,18 +442,18 @@ flops between 89.2 ps (FF, early) and 204.2 ps (SS, late), the latest at a captu
      - FF
      - worst path
    * - setup
-     - 141.5
-     - 105.9
-     - 87.1
-     - smp_data[49] to u_capture.capture_q[49]
+     - 141.1
+     - 105.6
+     - 86.8
+     - smp_data[60] to u_capture.capture_q[60] at FF, smp_data[49] to u_capture.capture_q[49] at SS and TT
    * - hold
-     - 345.1
-     - 404.4
-     - 436.5
-     - smp_data[188] to u_capture.capture_q[188]
+     - 347.9
+     - 406.1
+     - 437.6
+     - smp_data[249] to u_capture.capture_q[249] at SS and TT, smp_data[251] to u_capture.capture_q[251] at FF
 
-Setup is tightest at FF, where the capture edge comes earliest. Data that settles at a pin up to 87.1 ps after the
-450 ps of the constraints, or changes up to 345.1 ps before the 60 ps, still meets the capture flops at every
+Setup is tightest at FF, where the capture edge comes earliest. Data that settles at a pin up to 86.8 ps after the
+450 ps of the constraints, or changes up to 347.9 ps before the 60 ps, still meets the capture flops at every
 corner.
 
 The smp_clk pin lies on the west edge at y = 36.624 um, 0.7 um above the keep-out's top edge at 35.910 um. The
@@ -513,7 +597,7 @@ receiver needs before the next reference edge, and its minimum delay the receive
 The shift budgets are 30% of the scan_clk period each way. In functional mode the constraints hold scan_mode,
 scan_en and scan_in[15:0] at 0, so the chip must drive them to 0 there. The margin left at each interface follows.
 
-.. list-table:: Worst port slack in functional mode, in ps (R4 sign-off)
+.. list-table:: Worst port slack in functional mode, in ps (R6 sign-off)
    :header-rows: 1
    :widths: 30 12 10 12 10 26
 
@@ -524,50 +608,51 @@ scan_en and scan_in[15:0] at 0, so the chip must drive them to 0 there. The marg
      - corner
      - worst hold path
    * - sample bus inputs
-     - 87.1
+     - 86.8
      - FF
-     - 345.1
+     - 347.9
      - SS
-     - smp_data[188]
+     - smp_data[249]
    * - trigger outputs
-     - 306.1
+     - 289.6
      - SS
-     - 48.8
+     - 52.0
      - FF
-     - trg_pulse
+     - trg_index[0]
    * - readout and acquisition inputs
-     - 677.5
+     - 682.3
      - SS
-     - 15.4
+     - 13.1
      - FF
      - acq_stop to u_acq.stop_toggle_q
    * - readout and acquisition outputs
-     - 924.8
+     - 925.5
      - SS
-     - 86.1
+     - 67.9
      - FF
-     - axis_tdata[57]
+     - axis_tdata[41]
    * - register inputs
-     - 571.5
+     - 451.5
      - SS
-     - 48.2
+     - 91.6
      - FF
-     - axil_wvalid
+     - axil_arvalid
    * - register outputs
-     - 787.4
+     - 797.7
      - SS
      - 50.5
      - FF
-     - axil_rdata[22]
+     - axil_rdata[8]
    * - resets, to the 1.0 ns bound
-     - 837.6
+     - 742.4
      - SS
      - none
      -
      - no hold check
 
-In shift mode the worst port hold is at FF, -0.2 ps from scan_in[5] to u_csr.lane_slot[20]/SI, which is a listed
-miss in signoff/pending. The next are 3.8 ps at axil_wvalid and 16.0 ps at scan_out[15].
+In shift mode the worst port hold is at FF, 4.8 ps at the output axis_tdata[41] against the tester's strobe. The
+flow repairs hold on the tester's inputs with 15 ps beyond the budget but on its outputs to the budget alone. The
+next interfaces are scan_out[15] at 19.3 ps, scan_in[14] at 22.6 ps and axil_wdata[30] at 29.1 ps, all at FF.
 
 Scan
 ----
@@ -579,7 +664,7 @@ one clock tree after another, and a lockup latch (DLLx1, transparent while its c
 that is left joins two trees. Each scan_in pin drives its chain through a BUFx2 beside the pin, and each scan_out
 pin is driven through a BUFx2 from an AND gate with scan_en, so scan_out is low outside shift.
 
-.. list-table:: Scan chains (R4 final netlist, traced by scripts/scan_chains.py in make scan-sim)
+.. list-table:: Scan chains (R6 final netlist after the ECO, traced by scripts/scan_chains.py in make scan-sim)
    :header-rows: 1
    :widths: 8 10 50 20 12
 
@@ -670,7 +755,7 @@ pin is driven through a BUFx2 from an AND gate with scan_en, so scan_out is low 
      - inverted
 
 The first segment of chains 0 to 3 holds the 257 falling-edge capture flops of the sample bus. There are 20 lockup
-latches in all. Each chain's delay in cycles equals its flop count, and ``make scan-sim`` passed on R4's final
+latches in all. Each chain's delay in cycles equals its flop count, and ``make scan-sim`` passed on R6's final
 netlist with every chain shifting at 100 MHz.
 
 .. list-table:: Scan pins by mode
@@ -713,7 +798,7 @@ than its flop count. Chains 4 to 15 start with rising-edge flops and may follow 
 Each join goes through a lockup latch (DLLx1 or alike, transparent while scan_clk is low), placed beside the
 scan_out pin of the copy that drives it and clocked from that copy's scan_clk branch. The latch holds the bit
 through the high phase, so hold at the next copy's first flop does not depend on the skew between the two copies'
-scan_clk trees, whose registers spread over about 240 ps within one copy at SS. Outside shift, scan_out is 0 and
+scan_clk trees, whose registers spread over about 230 ps within one copy at SS. Outside shift, scan_out is 0 and
 the latch passes it while scan_clk rests low, so the next copy's scan_in stays at 0 as the functional constraints
 assume. A joined chain's delay in cycles is the sum of its chains' flop counts, and it inverts when an odd number
 of its chains invert. The chip times each join in its own shift-mode analysis.
@@ -725,7 +810,7 @@ The keep-out is reserved for the sample-clock PLL's loop filter. It takes a fift
 height at the south-west corner, rounded out to the site and row grid. Nothing of the block lies in it on M1 to
 M7. The block's M8 and M9 supply straps cross it.
 
-.. list-table:: Keep-out (R4, make check-keepout)
+.. list-table:: Keep-out (R6, make check-keepout)
    :header-rows: 1
    :widths: 40 60
 
@@ -771,14 +856,14 @@ at these points or denser.
 Each rail takes every combination of its x and y values. Two points lie over the keep-out, VDD at (29.608, 8.48)
 and VSS at (26.008, 26.48).
 
-.. list-table:: Power and static IR drop (R4 sign-off)
+.. list-table:: Power and static IR drop (R6 sign-off)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - power
-     - 86.6 mW at TT in functional mode, with the activity of the bench's workload run, 1.5 mW added for each
+     - 86.5 mW at TT in functional mode, with the activity of the bench's workload run, 1.5 mW added for each
        histogram macro and 0.5 mW for the event macro. The macros take 60.5 mW of it
    * - VDD drop
      - 1.72% of the 0.70 V TT supply (12.1 mV), at u_hist.bank[5]'s macro
@@ -799,7 +884,7 @@ The block's worst hold slack in each mode and corner is the margin left for the 
 the top reads a few picoseconds worse than the block alone, because the block's pins then see the chip's drivers,
 wires and clock slews in place of the BUFx4 and 10 fF of its own constraints.
 
-.. list-table:: Worst hold slack, in ps (R4 sign-off, extracted parasitics, 5% derates, 10 ps uncertainty)
+.. list-table:: Worst hold slack, in ps (R6 sign-off, extracted parasitics, 5% derates, 10 ps uncertainty)
    :header-rows: 1
    :widths: 10 10 12 68
 
@@ -809,33 +894,35 @@ wires and clock slews in place of the BUFx4 and 10 fF of its own constraints.
      - endpoint
    * - func
      - SS
-     - 23.4
-     - interp[3].u_interp.rest_2_q[6], from u_compact.x_slot[28]
+     - 26.5
+     - interp[3].u_interp.den_2_q[3]/SI, from u_compact.x_slot[26]
    * - func
      - TT
-     - 14.6
-     - interp[0].u_interp.slot_1_q[4], from u_match.index_q[0]
+     - 16.2
+     - interp[0].u_interp.out_pos[3]/SI, from u_match.slot_q[1]
    * - func
      - FF
-     - 7.9
-     - u_hist.bank[1]'s macro pin wdata_in[37], from u_hist.bank[1].u_bank.last_word_q[36]
+     - 8.9
+     - u_hist.bank[0]'s macro pin ren_in, from u_hist.dump_read_q[0]
    * - shift
      - SS
-     - 23.4
-     - as in functional mode
+     - 19.6
+     - output axis_tdata[62], from u_readout.axis_tdata[62]
    * - shift
      - TT
-     - 12.3
-     - u_csr.lane_slot[20]/SI, from scan_in[5]
+     - 11.3
+     - output axis_tdata[62], from u_readout.axis_tdata[62]
    * - shift
      - FF
-     - -0.2
-     - u_csr.lane_slot[20]/SI, from scan_in[5] (a listed miss)
+     - 4.8
+     - output axis_tdata[41], from u_readout.axis_tdata[41]
 
-At FF in functional mode the endpoint classes keep 7.9 ps at macro pins, 8.9 ps on scan paths, 10.0 ps at other
-flops and 23.7 ps at domain crossings (runs/hold_report.rst). The functional FF margin is thus a few picoseconds
-and the shift FF margin is already spent. The chip therefore repairs hold on its own side of the ports rather
-than counting on the block's margin, and checks the scan pins again in its flat analysis.
+At FF in functional mode the endpoint classes keep 8.9 ps at macro pins, 9.9 ps on scan paths, 10.2 ps at other
+flops and 24.7 ps at domain crossings (runs/hold_report.rst). In shift mode at FF the register endpoints keep at
+least 7.6 ps (u_csr.axil_rdata[26]), and the worst endpoints are readout outputs against the tester's strobe. The
+FF margins are thus a few picoseconds in both modes. The chip therefore repairs hold on its own side of the ports
+rather than counting on the block's margin, and checks the scan pins and the readout outputs again in its flat
+analysis.
 
 SRAM macros
 -----------
@@ -855,11 +942,12 @@ SRAM macros
      - wclk on core_clk, rclk on rd_clk
 
 The kit ships a typical Liberty view alone for both macros, with fixed delays (218 ps clock to data, 50 ps setup
-and hold), and it serves at SS, TT and FF. The constraints derate the macros' cell delays by 10% (0.90 early,
-1.10 late) and their checks by 10% late. Every figure that rests on the macros is therefore an estimate. These are
-the hold slack at macro pins (among them the functional FF worst of 7.9 ps), the bank path's setup (+16.1 ps at
-SS, the functional worst at flop and macro endpoints), the power and the IR drop, and the macros' share of the
-Liberty views. The chip's flat analysis should use the same macro views with the same derate.
+and hold), and it serves at SS, TT and FF. The constraints derate the macros' cell delays by 10% (0.90 early, 1.10
+late) and their checks by 10% late. Every figure that rests on the macros is therefore an estimate. These are the
+hold slack at macro pins (among them the functional FF worst of 8.9 ps), the bank path's setup (+5.5 ps at SS on
+u_hist.bank[2]'s read-modify-write, the functional worst at flop, macro and port endpoints), the power and the IR
+drop, and the macros' share of the Liberty views. The chip's flat analysis should use the same macro views with the
+same derate.
 
 Histogram update drops
 ----------------------
@@ -974,12 +1062,12 @@ each phase column. The same slots drop 63.6% at 1 Gb/s and 50.7% at 8 Gb/s.
 Measurements
 ------------
 
-The clock latencies and the slack between cfg_clk and core_clk were measured on R4's routed database
-(``6_final.odb``) with its SPEF (``6_final.spef``), in one openroad session for each corner and mode, with two
-threads. Each session read that corner's Liberty with ``read_corner_libs`` from scripts/corner_libs.tcl, in shift
-mode with ``read_view_libs`` from scripts/view_libs.tcl instead, whose clock gate arcs pass scan_clk while scan_en
-is 1. It then read the database, the SPEF and the mode's SDC, and propagated the clocks. For every register clock
-pin it took the early and the late latency of the active edge with the ``clock_arrival`` procedures of
+The clock latencies and the slack between cfg_clk and core_clk were measured on R6's final database after the ECO
+(``eco/6_final.odb``) with its SPEF (``eco/6_final.spef``), in one openroad session for each corner and mode, with
+two threads. Each session read that corner's Liberty with ``read_corner_libs`` from scripts/corner_libs.tcl, in
+shift mode with ``read_view_libs`` from scripts/view_libs.tcl instead, whose clock gate arcs pass scan_clk while
+scan_en is 1. It then read the database, the SPEF and the mode's SDC, and propagated the clocks. For every register
+clock pin it took the early and the late latency of the active edge with the ``clock_arrival`` procedures of
 /opt/signoff/sdc.tcl, which the SDC sources and which set the reference of the port budgets. Each flop was assigned
 to a tree by following its clock net up through buffers, inverters and clock gates to the root mux. The slack
 between cfg_clk and core_clk is that of the worst register-to-register path between the two clocks, found with
@@ -987,7 +1075,7 @@ between cfg_clk and core_clk is that of the worst register-to-register path betw
 sign-off's worst hold slack in every mode and corner, its mean arrivals to 0.1 ps, and the insertion delays of
 ``make check-clocks``. The measuring script is not kept in the repository.
 
-The remaining figures are read from R4's own reports, namely the sign-off timing (``timing/MODE/CORNER/hold.rpt``,
+The remaining figures are read from R6's own reports, namely the sign-off timing (``timing/MODE/CORNER/hold.rpt``,
 ``setup.rpt`` and ``sta.tsv``), its power, IR drop and clock checks, the project's check_clocks output per corner,
-``make check-keepout``, ``make scan-sim``, the LEF that ``make views`` wrote, and the placement log of the scan
-stitch. The histogram drops come from the reference model, not from a run of the flow.
+``make check-keepout``, ``make scan-sim``, the LEF and the model checks that ``make views`` wrote, and the
+placement log of the scan stitch. The histogram drops come from the reference model, not from a run of the flow.

@@ -178,3 +178,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - not run
      - not measured
      - x1_eco_on_r4.rst
+   * - R6
+     - clean clone of commit e2aee19, make signoff at 12 threads from synthesis to the views
+     - GDS after the ECO (three flavour swaps, no new wiring), sign-off run, own checks, simulations, views
+     - +5.5 (func SS)
+     - 0
+     - func +8.9 (FF); shift +4.8 (FF)
+     - 0 (global route)
+     - 0 (router), sign-off drc passes
+     - 10,088.5 (standard cells)
+     - r6_closure.rst

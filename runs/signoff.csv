@@ -3,17 +3,17 @@ kapok_trig,bench_decoded_mbps,6001.3
 kapok_trig,bench_drop_fraction,0.2422
 kapok_trig,bench_interpolators,6
 kapok_trig,bench_trigger_latency_cycles,12.2
-kapok_trig,cell_area_um2,10074.6
+kapok_trig,cell_area_um2,10088.5
 kapok_trig,core_area_um2,23928.2
 kapok_trig,decoded_mbps_per_interpolator,1000.22
 kapok_trig,die_area_um2,24604
 kapok_trig,excepted_endpoints,1120
 kapok_trig,exceptions,22
-kapok_trig,hold_slack_ns,-0.000178
+kapok_trig,hold_slack_ns,0.004817
 kapok_trig,max_delays_ns,1.5
 kapok_trig,period_ns,1
-kapok_trig,power_mw,86.5594
+kapok_trig,power_mw,86.5334
 kapok_trig,setup_slack_ns,0
 kapok_trig,synth_cells,69350
 kapok_trig,timed_endpoints,40496
-kapok_trig,wire_length_um,408054
+kapok_trig,wire_length_um,408257
