@@ -89,7 +89,7 @@ The sign-off command ended::
 Every item of the two checks passed. They failed on the rows that signoff/pending still held for R4's misses,
 which R6 no longer has, so the rows were removed (commit 6f3d73d). The lock check had nothing to compare in the
 clone, which stands outside the project's folder. The release run (doc/release.rst) judged the same results again
-with the pending list empty and the lock compared. Other figures of the run: worst slew 284.9 ps at SS, 259.7 ps
+with the pending list empty and the lock compared, and gave SIGNOFF PASS with 29 checks passed. Other figures of the run: worst slew 284.9 ps at SS, 259.7 ps
 at TT and 269.6 ps at FF, all under the 304 ps that 5% below Liberty's 320 ps allows; IR drop 1.72% on VDD and
 1.99% on VSS at 86.5 mW; 0 DRC violations and LVS by tracing; 72,521 placed cells, 69,350 synthesized.
 

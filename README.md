@@ -8,96 +8,87 @@ eight register-file banks. It is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 
 
 ![final layout](runs/images/layout.png)
 
-The picture shows the routed design of run R4: the hatched south-west corner is the keep-out for the
-sample-clock PLL's loop filter, the dark blocks are the nine SRAM macros, coloured cells are flops by unit and
-grey cells are logic. It is drawn by `scripts/layout_picture.py` from a cell list that `scripts/dump_cells.tcl`
-writes (`make picture`).
+The picture shows the routed design of run R6. The legend gives the colour of each unit's flops, the macros and
+the keep-out for the sample-clock PLL's loop filter; brackets outside the outline mark the pin groups on each
+edge and triangles the clock entry points. It is drawn from the final database by `scripts/dump_cells.tcl` and
+`scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-The design is not signed off. Run R4 ran `make signoff` on the flow of commit `a9f5f6d` from the clock tree on,
-with R3's synthesis, floorplan and placement, whose inputs that commit leaves unchanged (runs/r4_gate_copies.rst).
-Its clock tree meets the insertion and skew targets. Three misses remain, each within a few picoseconds of its
-limit and each left for an ECO on the routed database: one shift-mode hold endpoint at FF, the slew of one
-placement-buffered net and one macro clock lead. Run R3 (runs/r3_shift_budgets.rst), on the flow of commit
-`f179f7b`, met hold and slew everywhere and missed only the clock targets. `N_INTERP` is 6, the setting nearest
-the planned 50,000 cells (see the specification's interpolator count), so the highest data rate is 6 Gb/s.
+Run R6 met every target of the specification. It ran `make signoff` once from a clean clone with an empty build
+folder, from synthesis through the flow, the ECO, the sign-off command and the project's own checks, simulations
+and views, and every project script passed. The sign-off command's verdict on that run was SIGNOFF FAIL only
+because signoff/pending still listed R4's misses, under which nothing failed any more: 25 checks passed, and slack
+and electrical failed on those two rows alone. With the rows removed, the same results were judged again by
+`signoff run --release`, which gave SIGNOFF PASS with 29 checks passed (doc/release.rst). The ECO on the routed
+database changed three macro clock buffers from LVT to RVT and needed no new wiring (runs/r6_closure.rst).
 
-The RTL is frozen at commit `d11ac9b`. After the freeze an RTL change needs a reason from a report, a review or a
-failing test. The outline is fixed at a die of 171.936 x 143.100 um and a core of 169.776 x 140.940 um, at
-52.95% utilization of the core less the keep-out at floorplan (R1, `flow/outline.tcl`), 52.33% after placement
-and 55.15% in R4's final layout.
+The RTL is frozen at commit `d11ac9b`. The outline is fixed at a die of 171.936 x 143.100 um (24,604 um2) and a
+core of 169.776 x 140.940 um, at 52.95% utilization of the core less the keep-out at floorplan. `N_INTERP` is 6,
+the setting nearest the planned size (see the specification's interpolator count), so the highest data rate is
+6 Gb/s.
 
-Layout and timing figures come from run R4 (RTL of commit `d11ac9b`, flow of commit `a9f5f6d`, `make signoff
-FLOW_THREADS=8 SIGNOFF_ARGS=--record` from the clock tree on, taken up again with `FLOW_THREADS=12` from global
-routing after the out-of-memory killer stopped the first detailed route). The sign-off run of R4 wrote
-runs/signoff.csv.
+All figures below come from run R6: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of
+commit `e2aee19` with an empty build folder and an empty HOME, synthesis to the views in one make run
+(runs/r6_closure.rst). runs/signoff.csv, runs/hold_report.rst and runs/r6_worst_paths.rst come from it.
 
-| target | specification | measured | source |
+| target | specification | measured in R6 | source |
 |---|---|---|---|
-| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,410 in the final layout | sign-off size, `make check-vt` |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | func +16.1 ps (SS), +105.9 ps (TT), +87.1 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift met | sign-off slack |
-| hold at SS, TT and FF | met | func +23.4 ps (SS), +14.6 ps (TT), +7.9 ps (FF); shift +23.4 ps (SS), +12.3 ps (TT), -0.2 ps at one endpoint (FF, miss); output hold met | sign-off slack |
-| hold buffers by endpoint class | under 8% of cell area | 3.13%: crossing 0.02%, macro pin 0.84%, scan path 1.92%, other 0.35% | `make check-hold-buffers` |
-| core_clk insertion and skew | 350 ps, 80 ps | 334.6 ps, 38.4 ps at SS, with the port's driving cell and the 5% late derate | `make check-clocks` |
-| macro clock lead over launching flops | 0 to 20 ps (plan) | 17 of 18 pins from 2.8 to 18.9 ps; bank 0 wclk -1.7 ps (miss) | `make check-clocks` |
-| smp_clk insertion | 350 ps | 204.2 ps at SS | `make check-clocks` |
-| slew | Liberty's 320 ps | 340.4 ps on 32 pins at SS, 355.0 ps on 57 at FF, all on one net (miss) | sign-off electrical |
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | sign-off size, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | sign-off slack |
+| hold at SS, TT and FF | met | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | sign-off slack |
+| hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | `make check-hold-buffers`, runs/hold_report.rst |
+| core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | `make check-clocks` |
+| macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | `make check-clocks` |
+| smp_clk insertion | 350 ps | 201.8 ps at SS | `make check-clocks` |
+| slew | Liberty's 320 ps | 284.9 ps (SS), 259.7 ps (TT), 269.6 ps (FF) at the worst pin | sign-off electrical |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | bench workload |
 | decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | bench workload |
-| SLVT share | 25% of cells at most | 7.13% | `make check-vt` |
-| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.6 mW | sign-off ir and power |
-| starting utilization | 53% | 52.95% at floorplan | R1 floorplan |
+| SLVT share | 25% of cells at most | 7.12% | `make check-vt` |
+| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.5 mW | sign-off ir and power |
+| die area | 24,605 um2 at most (outline of the RTL freeze) | 24,604 um2 | sign-off goals |
+| starting utilization | 53% | 52.95% at floorplan, 55.21% final | R1 floorplan, `make check-keepout` |
 | keep-out | no cell, no signal wire | none on M1 to M7 | `make check-keepout` |
 
-The sign-off command's run on R3 passed design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, DRC, LVS, corners, parasitics, sdc,
-constrained, exceptions, clocks and goals. Slack and electrical failed only on their pending rows, since nothing
-failed under them any more. The lock check did not apply where the clone stood; `make function` runs it in CI.
-
-The sign-off command's run on R4 (SIGNOFF FAIL) passed the same 25 checks, with IR drop 1.72% on VDD and 1.99%
-on VSS at 86.6 mW. Slack and electrical fail on the misses above. On R4 the scan shift simulation
-and the RTL four-state simulation passed; the netlist four-state simulation and the views were still running
-when this was written, and both passed on R3.
-
 Closed:
-- Shift-mode hold at the ports, after the flow's constraints gave every functional port the tester's shift
-  budget: R3 met hold in every mode and corner, where R2 missed by up to 106 ps.
-- core_clk insertion and skew (R4).
-- Static IR drop, after the grid above M6 was rebuilt (runs/g1_supply_grid.rst): M7 straps every 5.4 um, M8
-  and M9 straps of 2.0 um every 10.8 um, and the bumps on M8 and M9 crossings.
-- `make signoff` from a clean checkout, end to end, in about three hours (R2).
-- The bench: twelve runs, all passing, 28 of 30 drawn mutants and 16 of 20 in control logic caught, 99.7% of
-  lines and 99.2% of branches covered (R3), all in CI. `.ci/run` passed from a clean clone of commit e6eebb0
-  with an empty HOME in 32 minutes, the mutants being the longest part (26 minutes beside the flow's 20).
-- Routing with no violation, the layout checks of the sign-off command, LVS by tracing (ASAP7 has no LVS deck),
-  equivalence of the final netlist with the synthesized one, crossings and structure.
-- The scan ports each have a buffer, and the lockup latches sit on their own tree (clock slew passes).
-- The scan shift simulation on the final netlist (`make scan-sim`): 16 chains of 605 to 606 flops, each chain's
-  delay equal to its flop count, every flop on a chain, with every functional input and reset changing in each
-  shift cycle.
-- The four-state simulations of the RTL and the synthesized netlist, with no control output unknown after reset.
-- The hand-off views (`make views`) at SS, TT and FF, each written in a session of its own.
+- Every target above, in one clean run (R6). The three misses of R4 were traced to their causes in
+  runs/x1_eco_on_r4.rst and fixed there. Shift hold at the ports: the tree step now picks the port budgets'
+  reference registers on estimated wires, and the flow repairs the tester's inputs 15 ps past their budget, since
+  global routing overestimates the port nets. Slew: a 20% margin on estimated slew. Macro clock leads: the ECO
+  retunes a pin outside 1 to 19 ps on the extracted wires.
+- The ECO stage (`flow/eco.tcl`, `make eco`): on the routed database with the SPEF at both corners it first tries
+  threshold-flavour swaps, which keep the wiring, and only for a miss that they leave repairs and routes again,
+  retrying pins that the router finds without access (DRT-1231).
+- The flow's view and sign-off's agree to 0.5 ps on the 20 worst shift hold endpoints at FF (R6).
+- The sign-off command's layout, routing, DRC, LVS by tracing (ASAP7 has no LVS deck), equivalence, crossings,
+  structure, power, IR drop, bench, coverage, mutants and gate-level checks (R6).
+- The scan shift simulation through all 16 chains of 605 to 606 flops and the four-state simulations of the RTL
+  and the synthesized netlist (R6).
+- The hand-off views (`make views`): GDS, LEF checked against the GDS, Liberty at SS, TT and FF for both modes,
+  each checked against the block's own timing, netlist, SPEF and both SDCs (R6). The classified hold report is
+  runs/hold_report.rst, and the integration notes are doc/integration.rst.
+- The loop's stable gains and frequency tracking, measured on the reference model (doc/spec.rst, Loop gains). The
+  reset setting is stable at 1, 3 and 6 Gb/s.
+- `.ci/run` from a clean clone with an empty HOME (commit e6eebb0, 32 minutes), and `make ci-flow` of commit
+  6a86de1 in a clean clone.
 
 Open, and known weak:
-- Shift hold at FF misses by 0.2 ps at one endpoint (scan_in[5] to u_csr.lane_slot[20]), a path that had 0.5 ps in
-  R3. The flow's hold repair judges it on estimated wires.
-- Slew reaches 340.4 ps at SS on 32 pins of net7327, which a placement buffer drives into 105 mask-test gate
-  inputs about 20 um away. The same net read up to 312 ps in R3 on the same placement.
-- One macro clock pin, bank 0 wclk, trails its launching flops by 1.7 ps against the planned 0 to 20 ps lead. The
-  tree step aims each pin at a 10 ps lead on estimated wires, and routing moved this one by 12 ps.
-- These three are left for an ECO on the routed database with extracted parasitics, which is not written yet.
-- core_clk insertion was 386.7 ps in R3 and is 334.6 ps in R4, after every clock gate with more than 100 flops
-  was copied by location before the tree (runs/c4_gate_copies_and_macro_leads.rst).
-- Six mutants survive within the bars: the slicer's slot for the sixth bit position (no case ends a matching
-  symbol there), the dump FIFO's empty compare (the readout never finds it empty at the specified clock ratios),
-  upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never enters.
+- Shift hold at FF is +4.8 ps at the output axis_tdata[41], under the 5 ps that flat timing at the top would
+  like. The flow adds its 15 ps only to the tester's inputs, not to its outputs.
+- Func setup at SS is +5.5 ps on bank 2's read-modify-write path. The ECO's swap of that bank's read clock buffer
+  to RVT, which brought its lead from 20.2 to 11.4 ps, cost 8.9 ps of it. The ECO weighs no setup.
+- `make model` fails: the handshake model, which now follows the RTL's acknowledge at H1, finds that a packet
+  whose word axis_tready holds for the whole of a core reset is not closed with an aborted trailer
+  (doc/spec.rst, Protocol models). The RTL is frozen and has not been changed.
+- Under a frequency offset the slicer loses or repeats a bit where a word boundary passes a bit centre, at any
+  gain setting (doc/spec.rst, Loop gains). The bench has no run with an offset, so this rests on the model.
+- Histogram updates drop unevenly: 24.2% at 8 Gb/s and about 60% at 6 Gb/s on random data, and the dropped lane depends on the
+  data, so the bins are biased (doc/integration.rst, Histogram update drops).
+- Six mutants survive within the bars: the slicer's slot for the sixth bit position, the dump FIFO's empty
+  compare, upper bits of three long counters, and the shift-mode reset bypass, which the functional bench never
+  enters.
 - Every macro timing and power figure is an estimate: the kit's SRAM views are typical only, with a 10% derate.
-- The integral path of the loop is off by default. Its stable gains are measured on the reference model only
-  (doc/spec.rst, Loop gains), since the bench has no run with a frequency offset. Under an offset the slicer loses
-  or repeats a bit where a word boundary passes a bit centre, at any gain setting.
-- `make model` fails: a packet whose word axis_tready holds for the whole of a core reset is not closed with an
-  aborted trailer (doc/spec.rst, Protocol models).
+- The LEF abstract blocks M1 to M9 over the whole outline, the keep-out included.
 
 ## Layout of the repository
 
@@ -106,14 +97,14 @@ Open, and known weak:
 | rtl/ | SystemVerilog, one module per file; the top is `kapok_trig` |
 | models/ | simulation models of the two register-file macros, with the pins of their LEF views |
 | tb/ | the self-checking testbench `kapok_trig_tb` |
-| model/ | the Python reference model, the case generator and the Murphi protocol models |
+| model/ | the Python reference model, the case generator, the loop and histogram measurements and the Murphi protocol models |
 | tests/cases/ | stimulus and expected results written by `model/gen_cases.py` |
 | tests/scan/, tests/xprop/, tests/cells/ | the scan shift and four-state testbenches and the models of the clock gate and lockup latch |
 | constraints/ | SDC for the functional and shift modes, and the flow's SDC |
-| flow/ | the ORFS configuration and its Tcl hooks: outline, pins, macros, power grid, scan swap and stitch, clock trees |
-| scripts/ | the floorplan check, the own sign-off checks, the scan and four-state simulations, the hand-off views and the layout picture |
+| flow/ | the ORFS configuration and its Tcl hooks: outline, pins, macros, power grid, scan swap and stitch, clock trees, and the ECO on the routed database |
+| scripts/ | the floorplan check, the own sign-off checks, the scan and four-state simulations, the hand-off views, the hold report, the worst paths and the layout picture |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
-| doc/ | the specification, the interface, the design review |
+| doc/ | the specification, the interface, the design review, the integration notes and the release note |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Building and testing
@@ -128,17 +119,25 @@ globally placed database and the floorplan check.
 | `make function` | `signoff run signoff/kapok_trig.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement and scan stitching |
 | `make final` | the whole flow to GDS: placement, clock trees, routing, fill |
-| `make signoff` | the whole flow, `signoff run signoff/kapok_trig.toml`, the own checks, the simulations and the views |
-| `make own-checks` | hold buffers by class, clock insertion and skew, SLVT share, keep-out and utilization |
+| `make eco` | the ECO on the routed database: threshold-flavour swaps, and repair with a detailed route where they fall short |
+| `make signoff` | the flow and the ECO, `signoff run signoff/kapok_trig.toml`, the own checks, the simulations and the views |
+| `make own-checks` | hold buffers by class, clock insertion and skew, macro clock leads, SLVT share, keep-out and utilization |
 | `make scan-sim`, `make xprop-sim`, `make xprop-sim-netlist` | scan shift and four-state simulations |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for integration, in build/views |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF and SDC, each checked, in build/views |
+| `make hold-report RUN= COMMIT=` | the classified hold report from a sign-off run, as runs/hold_report.rst |
 | `make report-timing` | slack of a stage's database at one corner and mode |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-out, pins, macros, layers and chains of the placed design |
+| `make picture` | the layout picture from the final database |
 | `make grid-estimate` | static drop of a trial grid (`GRID=`) on a routed database, with an earlier sign-off run's power |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models of the bank pipeline and the arm, stop, dump and snapshot handshake (outside CI) |
 
+`make signoff` rebuilds every result from the committed files. It took 3 hours 42 minutes in R6 at 12 threads; its
+detailed route peaks near 28 GB, so nothing else large should run beside it. `python3
+scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out F` writes the worst paths.
+
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-KLayout, Python 3, and rumur for `make model`. `build/` holds every generated file and is never committed.
+KLayout with its Python module, Python 3, Debian's python3-pil for `make picture`, and rumur for `make model`.
+`build/` holds every generated file and is never committed.
