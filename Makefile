@@ -13,13 +13,13 @@ BASE_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
 # the signed-off database comes from the ECO on the routed one
 RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/eco
 
-include flow/flow.mk flow/eco.mk
+include flow/flow.mk flow/eco.mk eco/eco.mk
 # chains are flushed through the netlist after the ECO
 SCAN_NETLIST = $(RESULTS)/6_final.v
 -include scripts/checks.mk scripts/sims.mk scripts/views.mk
 
 .PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture clean
-.PHONY: cts route final eco signoff report-timing grid-estimate
+.PHONY: cts route final eco signoff signoff-base signoff-eco report-timing grid-estimate
 
 # The database that integration checks read: global placement with the
 # chains stitched. Resizing and legalization follow in the full flow.
@@ -27,7 +27,7 @@ PLACED ?= $(BASE_RESULTS)/3_3_place_gp.odb
 
 # continuous integration: the test command of the README
 ci:
-	$(MAKE) -j 2 --output-sync=target function ci-flow
+	$(MAKE) -j 3 --output-sync=target function function-eco ci-flow
 
 ci-flow: early check-floorplan
 
@@ -89,10 +89,13 @@ grid-estimate:
 	  FEED_VDD="$$($(FEEDS) VDD)" FEED_VSS="$$($(FEEDS) VSS)" OUT=build/grid_estimate/drop \
 	  openroad -no_init -exit -no_splash -threads 2 scripts/grid_estimate.tcl
 
-# Sign-off: the whole build from a clean checkout to GDS, every check of the
-# sign-off command, then the project's own checks. Each part runs even when
+# Sign-off: the whole build from a clean checkout to GDS, release 1.0 and
+# then the 1.1 ECO on its routed database, every check of the sign-off
+# command on both, then the project's own checks. Each part runs even when
 # an earlier one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: eco
+signoff: signoff-base signoff-eco
+
+signoff-base: eco
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -100,6 +103,20 @@ signoff: eco
 	$(MAKE) --no-print-directory xprop-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim-netlist || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# the same on the layout of release 1.1, with its LEF open over the keep-out
+ECO11_CHECKS = RESULTS=$(ECO11_RESULTS) SIM_WORK=$(CURDIR)/build/sims_eco11
+signoff-eco: eco11
+	@status=0; \
+	$(SIGNOFF) run $(ECO11_CONFIG) --out build/signoff/kapok_trig_eco -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO11_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(ECO11_CHECKS) SCAN_NETLIST=$(ECO11_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop-sim $(ECO11_CHECKS) XPROP_RTL=$(ECO11_SRC)/rtl || status=1; \
+	$(MAKE) --no-print-directory xprop-sim-netlist $(ECO11_CHECKS) FLOW_RESULTS=$(ECO11_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory views $(ECO11_CHECKS) VIEWS_DIR=build/views_1_1 VIEWS_KEEPOUT_OPEN=1 || status=1; \
+	$(MAKE) --no-print-directory check-lef-release VIEWS_DIR=build/views_1_1 VIEWS_KEEPOUT_OPEN=1 \
+	  LEF_REFERENCE=build/views/kapok_trig.lef || status=1; \
 	exit $$status
 
 clean:

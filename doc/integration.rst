@@ -825,8 +825,20 @@ M7. The block's M8 and M9 supply straps cross it.
    * - supply shapes on M8 and M9 crossing it
      - 30
 
-The LEF abstract blocks every layer over the whole outline, the keep-out included. To place the loop filter there,
-the chip needs an abstract in which the keep-out is left open on M1 to M7.
+An abstract written with ``VIEWS_KEEPOUT_OPEN=1`` leaves the keep-out open on M1 to M7. The chip may place the loop
+filter in it and route the filter's wiring and its own signals across it on these layers. On each of them the
+obstruction covers the outline less the box of the wire blockage, which the writer reads from the database. That
+box stops 0.036 um below the placement blockage, so the rail of the row along the keep-out's top edge stays under
+the obstruction. M8 and M9 stay blocked over the whole outline, because the block's supply straps cross the
+keep-out on them, and the pins are those of the default abstract. The abstract's size still covers the whole
+outline, since the kit's technology LEF has no overlap layer that could give the block a rectilinear footprint, so
+a tool that reads only the size treats the keep-out as part of the block. The default abstract, as in R6, blocks
+every layer over the whole outline, the keep-out included.
+
+``make check-lef-release`` compares an abstract (``LEF_RELEASE``) with an earlier one (``LEF_REFERENCE``). The
+units, size, origin and every pin's direction, use, layers and shapes must be equal. On M1 to M7 the obstruction
+must cover the outline outside the keep-out and nothing inside it, with the keep-out taken from the outline by the
+floorplan's rule. Every other layer must be blocked as before.
 
 The static IR drop of the block was computed with each rail fed at fixed points on M9, at the crossings of the
 rail's M8 and M9 straps (2.0 um wide, every 10.8 um), as the chip's bumps would feed it. These are the
@@ -954,14 +966,18 @@ Histogram update drops
 
 Each valid word offers eight samples to the histogram, one for each lane, and each bank takes one update per
 cycle. A sample's bank is ``{phase[5:4], r[3]}``, the quarter of the UI that it falls in and the side of the
-threshold that its level lies on, so two lanes meet when they fall in the same quarter on the same level. The
-lowest lane wins, and the others are dropped and counted in DROP_COUNT.
+threshold that its level lies on, so two lanes meet when they fall in the same quarter on the same level. One of
+them wins by the turning lane order given under Arbitration and counts in *kapok_trig specification*, and the
+others are dropped and counted in DROP_COUNT. How many are dropped depends only on how
+many lanes meet and not on which of them wins, so the drop fractions below hold for release 1.0, in which the
+lowest lane always won, and for release 1.1 alike.
 
 The default lane slots ``4i + (i mod 4)`` are placed for 8 Gb/s, four samples to the UI. Lanes 0 to 3 then fall in
 four different quarters for any NCO phase, and lane i + 4 lies exactly 4 UI after lane i, in the same quarter.
 Only lanes i and i + 4 meet, and only when their bits are equal, which on random data is half the time, so two
 updates in eight are dropped. The 24.2% that the bench reports as ``FIGURE drop_fraction`` comes from its
-histogram run at 8 Gb/s (NCO_FREQ = 0x4000, levels near 0x50 and 0xD0), not from the workload run.
+histogram run at 8 Gb/s (NCO_FREQ = 0x4000, levels near 0x50 and 0xD0), not from the workload run, and equals the
+model's figure for the same words.
 
 At 6 Gb/s a sample period is 3/16 UI. Slots 0, 5, 10 and 15 then lie 0, 15/16, 14/16 and 13/16 UI after slot 0
 (mod 1), and slots 16 to 31 repeat these phases, since 16 samples are exactly 3 UI. All eight lanes fall within
@@ -973,9 +989,9 @@ workload case.
 The figures below come from ``python3 model/hist_drops.py``, with levels at 0x40 and 0xC0, the threshold at 0x80,
 0.08 UI peak jitter and an open-loop NCO at the exact rate, over 64 data phases of 250 words each. The random
 pattern is random bytes in 8b/10b, the clock-like pattern is D21.5 with a K28.5 in every 16 symbols, and the long
-runs are repeated K28.7 (runs of five). The last three columns give, for the random pattern, the share of offered
-samples that is kept on the levels (within 0x10 of either), on the edges (0x60 to 0x9F) and in each phase column
-(lowest to highest).
+runs are repeated K28.7 (runs of five). The last three columns give, for the random pattern and the lane order of
+release 1.1, the share of offered samples that is kept on the levels (within 0x10 of either), on the edges (0x60
+to 0x9F) and in each phase column (lowest to highest).
 
 .. list-table:: Dropped updates with the default lane slots (reference model)
    :header-rows: 1
@@ -995,16 +1011,16 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 37.4%
      - 47.3%
      - 0.58
-     - 0.69
-     - 0.13 to 0.90
+     - 0.67
+     - 0.44 to 0.83
    * - 2
      - 32.8%
      - 16.6% to 40.3%
      - 22.3%
      - 49.5%
      - 0.67
-     - 0.71
-     - 0.61 to 0.73
+     - 0.69
+     - 0.61 to 0.74
    * - 3
      - 42.3%
      - 19.7% to 53.3%
@@ -1012,7 +1028,7 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 53.6%
      - 0.57
      - 0.63
-     - 0.44 to 0.79
+     - 0.46 to 0.72
    * - 4
      - 30.3%
      - 20.2% to 39.8%
@@ -1020,7 +1036,7 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 36.4%
      - 0.70
      - 0.68
-     - 0.66 to 0.73
+     - 0.68 to 0.72
    * - 5
      - 26.0%
      - 19.4% to 35.0%
@@ -1028,7 +1044,7 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 24.2%
      - 0.74
      - 0.75
-     - 0.37 to 0.85
+     - 0.58 to 0.82
    * - 6
      - 59.7%
      - 50.8% to 75.0%
@@ -1036,7 +1052,7 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 60.2%
      - 0.40
      - 0.43
-     - 0.28 to 0.63
+     - 0.33 to 0.47
    * - 8
      - 24.2%
      - 22.9% to 25.9%
@@ -1046,18 +1062,84 @@ samples that is kept on the levels (within 0x10 of either), on the edges (0x60 t
      - 0.75
      - 0.74 to 0.77
 
-The drops bias the bins. A lane loses only when a lower lane in its bank carries the same level, and that depends
-on the bits under both lanes, so the share kept differs between lanes, between phase columns and, at one phase,
-between amplitudes. Lane 0 keeps every sample, while at 6 Gb/s lanes 5 and 6 keep 5% and 7% of theirs on random
-data. Only at 8 Gb/s on random data is the share kept nearly the same in every phase column. Repetitive data moves
-the drop share in either direction, to 45% for the clock-like pattern and 10% for long runs at 8 Gb/s. Because
-DROP_COUNT is one total and not a count per bin, a dump cannot be scaled back to the offered distribution, and
-the eye's shape is trustworthy only where drops are few.
+A lane meets another in a word when another lane asks for the same bank, and its share of the drops is the
+fraction of its meetings in which it is dropped. Under the turning order a lane comes first in 2 of every 16
+words, and two lanes that meet alone each win 8 of 16. With three or more in one bank a lane that lies between two
+others in the order wins less often, but every lane that meets another loses between 8 and 14 of 16 such words,
+so on data that does not repeat with the turn no lane's share can exceed 1.75 times another's. The table below
+gives the shares on random data with the default slots, from the same runs as the table above. The first figure
+of the spread is over all 64 data phases. The second is the largest at a single data phase, among the lanes that
+meet others in at least 40% of that phase's words. With 1,000 words for each phase it falls to 1.70 at 1 Gb/s, so
+part of the 1.87 there is the noise of 250 words.
+
+.. list-table:: Drop shares by lane, random data, default lane slots (reference model)
+   :header-rows: 1
+   :widths: 8 12 18 18 22 22
+
+   * - Gb/s
+     - dropped
+     - share, release 1.0
+     - share, release 1.1
+     - release 1.1, largest over smallest
+     - release 1.1, at one data phase
+   * - 1
+     - 42.0%
+     - 0.00 to 1.00
+     - 0.51 to 0.60
+     - 1.18
+     - 1.87
+   * - 2
+     - 32.8%
+     - 0.00 to 1.00
+     - 0.49 to 0.64
+     - 1.30
+     - 1.59
+   * - 3
+     - 42.3%
+     - 0.00 to 1.00
+     - 0.54 to 0.64
+     - 1.19
+     - 1.48
+   * - 4
+     - 30.3%
+     - 0.00 to 1.00
+     - 0.49 to 0.61
+     - 1.25
+     - 1.70
+   * - 5
+     - 26.0%
+     - 0.00 to 1.00
+     - 0.50 to 0.54
+     - 1.09
+     - 1.53
+   * - 6
+     - 59.7%
+     - 0.00 to 1.00
+     - 0.64 to 0.67
+     - 1.04
+     - 1.80
+
+With release 1.0's order lane 0 never lost, and at every rate some lane lost all or nearly all of its meetings. The script exits with
+an error when, under the order that ``--check`` names (1.1 by default), a lane's share of the drops is more than
+twice another's among the lanes that meet, over all data phases or at one phase. It passes for release 1.1 and
+fails at every rate with ``--check 1.0``. Repetitive data can still line up with the turn. The clock-like pattern
+repeats every 320 bits, a multiple of 16 words at 1, 2, 4 and 5 Gb/s, and at 2 Gb/s its shares spread from 0.35
+to 0.65.
+
+The drops still bias the bins where they are many, since a sample is kept less often where more lanes meet, and
+that depends on the bits under the lanes. The share kept therefore differs between phase columns and, at one
+phase, between amplitudes. Release 1.1 spreads the drops over the lanes that meet, so no phase column is left to
+one losing lane. On random data the share kept by phase column is 0.44 to 0.83 at 1 Gb/s and 0.33 to 0.47 at 6
+Gb/s, against 0.13 to 0.90 and 0.28 to 0.63 with release 1.0's order, in which lane 0 kept every sample and at 6
+Gb/s lanes 5 and 6 kept 5% and 7% of theirs. Repetitive data moves the drop share in either direction, to 45% for
+the clock-like pattern and 10% for long runs at 8 Gb/s. Because DROP_COUNT is one total and not a count per bin, a
+dump cannot be scaled back to the offered distribution, and the eye's shape is trustworthy only where drops are
+few.
 
 The lane slots are registers, so they can be set for the rate. At 6 Gb/s the slots 0, 6, 12, 2, 8, 14, 4 and 10
 (LANE_SLOT_LO = 0x020C0600, LANE_SLOT_HI = 0x0A040E08) place the lanes at eight phases 1/8 UI apart, two in each
-quarter. They drop 20.4% on random data (18.6% to 22.4% over data phase) and keep 0.63 to 0.95 of the samples in
-each phase column. The same slots drop 63.6% at 1 Gb/s and 50.7% at 8 Gb/s.
+quarter. They drop 20.4% on random data (18.6% to 22.4% over data phase) and keep 0.78 to 0.81 of the samples in
+each phase column (``--slots 0,6,12,2,8,14,4,10``). The same slots drop 63.6% at 1 Gb/s and 50.7% at 8 Gb/s.
 
 Measurements
 ------------

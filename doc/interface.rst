@@ -538,8 +538,12 @@ started, which is after every counted sample has reached its bin. Its data words
      - [63:56] 0xFF, [55:49] 0, [48] aborted, [47:16] 0, [15:0] payload word count
 
 The payload word count is the number of records, or of dump data words, sent in the packet. It is n or 1024 in a
-complete packet. A dump packet cut off by a core reset may end right after H0, which is then followed by a
-trailer with aborted = 1 and count 0. Phase is in 1/64 UI with the eye centre at 32, and amplitude is the ADC code.
+complete packet. A packet that is open while rd sees a core reset is cut. It sends the word on the bus and, in
+an event packet, the record whose read was already in flight, and then ends with a trailer with aborted = 1,
+even if all of its payload words were sent. The count gives the payload words sent, so a dump packet cut with H0
+or H1 on the bus ends with count 0. No further record or dump word is sent in it, and no packet starts before its
+trailer, however long axis_tready holds the word on the bus. Phase is in 1/64 UI with the eye centre at 32, and
+amplitude is the ADC code.
 
 Event record
 ~~~~~~~~~~~~
@@ -583,8 +587,8 @@ Requests that meet
    * - requests
      - outcome
    * - two or more lanes address one histogram bank in one word
-     - the lowest lane updates its bin and the others are dropped. DROP_COUNT adds the number dropped and
-       SAMPLE_TOTAL adds 8
+     - the lane first in the word's rotating order (specification, Arbitration and counts) updates its bin and the others
+       are dropped. DROP_COUNT adds the number dropped and SAMPLE_TOTAL adds 8. Release 1.0 let the lowest lane win
    * - a lane updates a row of a bank that the previous word also updated (read during write)
      - the read takes the word being written, so both updates land
    * - bin updates, clear sweep and dump on one bank
@@ -670,8 +674,9 @@ Resets at the ports
      - words discarded
      - all zero
      - acq_ready low
-     - the beat in flight completes, then an open packet is closed by a trailer with aborted = 1, provided
-       axis_tready takes the beat while rd still sees the reset. Waiting records are discarded
+     - the word on the bus completes, then an open packet is closed by a trailer with aborted = 1, also when
+       axis_tready holds the word past the end of the reset (release 1.0 left that packet open). Waiting
+       records are discarded
      - awready and arready low. A transfer already accepted completes with its response
    * - cfg_rst_n
      - no change

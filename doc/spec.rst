@@ -123,10 +123,14 @@ core_rst_n
    the event write pointer and the dump FIFO write side. Records not yet read are discarded. After the reset the
    histogram runs its clear sweep (128 cycles) by itself. The register file in cfg keeps its values, but
    csr_axil accepts no address while core is in reset. The readout sees the reset through its own synchronizer,
-   before core logic enters reset. From then on it reads no dump words or records, holds the snapshot
-   acknowledge and its read pointers at zero, and closes an open packet with an aborted trailer in the first
-   cycle in which its output register can take a word. It does this only while it sees the reset, so a word that
-   axis_tready holds for the whole reset leaves the packet open (see `Protocol models`_). acq_ready is low.
+   before core logic enters reset, and holds the snapshot acknowledge and its read pointers at zero while it
+   does. A packet open in any rd cycle in which the readout sees the reset sets its abort flag, which stays set
+   after the reset has ended and clears only when the packet's trailer loads. While the flag is set the readout
+   issues no record or dump FIFO read and starts no packet. The word in its output register and a record read
+   already in flight still go out, and the trailer, marked aborted, loads as soon as the register can take it,
+   so a word that axis_tready holds for the whole reset is followed by the trailer (see `Protocol models`_).
+   Release 1.0 closed a packet only in a cycle in which it saw the reset and could load the trailer, so such a
+   word left the packet open. acq_ready is low.
 
 cfg_rst_n
    The register file returns to its reset values and the AXI4-Lite slave goes idle, abandoning a transfer in
@@ -134,8 +138,8 @@ cfg_rst_n
    triggers stop because TRIG_CTRL.pattern_en returns to zero.
 
 rd_rst_n
-   The readout output stage drops axis_tvalid, its packet state and read pointers return to zero, and acq_ready
-   is low. In core, the event write pointer returns to zero, so records not yet read are discarded, a dump in
+   The readout output stage drops axis_tvalid, its packet state, abort flag and read pointers return to zero,
+   and acq_ready is low. In core, the event write pointer returns to zero, so records not yet read are discarded, a dump in
    progress ends, and the arm and stop receiver and the snapshot handshake restart. A dump requested while the
    readout is in reset stays pending until it leaves reset. Histogram contents, counters and trigger state are
    kept.
@@ -461,11 +465,11 @@ rounds towards minus infinity, so with the integral path on the loop settles at 
    * - 1
      - -200
      - 0.022
-     - 6.0
-     - 12.0
+     - 0
+     - 0
      - 0.015
-     - 2.3
-     - 13.0
+     - 0
+     - 0
    * - 1
      - 0
      - 0.001
@@ -477,19 +481,19 @@ rounds towards minus infinity, so with the integral path on the loop settles at 
    * - 1
      - +200
      - -0.021
-     - 4.7
-     - 8.7
+     - 0
+     - 0
      - 0.015
-     - 5.0
-     - 9.7
+     - 0
+     - 0
    * - 3
      - -200
      - 0.022
-     - 6.7
-     - 33.7
+     - 0
+     - 0
      - 0.008
-     - 5.0
-     - 12.0
+     - 0
+     - 0
    * - 3
      - 0
      - 0.000
@@ -501,19 +505,19 @@ rounds towards minus infinity, so with the integral path on the loop settles at 
    * - 3
      - +200
      - -0.021
-     - 10.0
-     - 31.3
+     - 0
+     - 0
      - 0.008
-     - 7.7
-     - 18.0
+     - 0
+     - 0
    * - 6
      - -200
      - 0.022
-     - 16.0
-     - 62.7
+     - 0
+     - 0
      - 0.004
-     - 12.7
-     - 43.0
+     - 0
+     - 0
    * - 6
      - 0
      - 0.000
@@ -525,39 +529,61 @@ rounds towards minus infinity, so with the integral path on the loop settles at 
    * - 6
      - +200
      - -0.021
-     - 14.7
-     - 50.7
+     - 0
+     - 0
      - 0.004
-     - 11.0
-     - 52.0
+     - 0
+     - 0
 
 Both settings hold lock at every offset. The standard deviation of the phase error stays between 0.046 and
-0.048 UI, its peak below 0.14 UI, and every bit that the slicer takes has the value sent. The slicer does lose or
-repeat a bit where a bit centre falls at a word boundary. The proportional correction moves ``phi`` between two
-words, so the window of slot 0 overlaps the window of slot 31 of the word before, or leaves a gap after it, by
-``E >>> KP``. With a frequency offset the word boundary passes a bit centre every 1 / (offset x rate), which is
-833 words at 6 Gb/s and 200 ppm, and each pass costs one to three slips. Symbols then decode with errors until
-the next comma realigns them. At 0 ppm the boundary stays at one data phase. Of 64 static data phases, the 1 to 3
-that put a bit centre within about 1/64 UI of the boundary slip again and again, up to 225 times in 3,000 words
-at 6 Gb/s, and the others never slip. The integral path does not remove the slips. The workload run of the bench
-has no frequency offset, and its data phase keeps bit centres away from the word boundary. With the reset
-setting it decodes 6,001.3 Mb/s at 6 Gb/s and passes, which confirms the default on the RTL.
+0.048 UI, its peak below 0.14 UI, and every bit that the slicer takes has the value sent. No bit is lost or
+repeated where a bit centre falls at a word boundary, since the slicer carries the interval of its last bit
+across words (see `Slicer`_). With a frequency offset the word boundary passes a bit centre every
+1 / (offset x rate) words, which is 833 words at 6 Gb/s and 200 ppm, and at 0 ppm it stays at one data phase.
+``python3 model/slip_scan.py`` counts slips over all 64 static data phases at 0, +200 and -200 ppm, at 1, 3 and
+6 Gb/s with both settings, over 3,000 words at 0 ppm and three passes of the boundary otherwise, and finds none.
+The release 1.0 slicer slipped on 1 to 3 of the 64 phases at 0 ppm, one of them 225 times in 3,000 words at 6 Gb/s,
+and on nearly every phase with an offset. The workload run of the bench decodes 6,001.3 Mb/s at 6 Gb/s with the
+reset setting and passes, which confirms the default on the RTL.
 
 Slicer
 ------
 
 Slot k carries a bit centre when the UI centre (phase 0.5) lies in the slot's window of one sample period. With
-``c[k] = p[k] - 0.5 + freq / 2`` (mod 1), slot k is a centre when ``c[k] < freq``. The bit is
-``s[k] >= thr``. Bits of a word are taken in slot order, each with its slot index, and the gearbox packs them into
-a continuous stream. A word carries at most ``N_INTERP`` + 1 bits, since ``freq`` is at most ``N_INTERP / 32``
-UI per sample.
+``lo = 0.5 - freq / 2`` and ``c[k] = p[k] - lo`` (mod 1), slot k is a centre when ``c[k] < freq``. The bit is
+``s[k] >= thr``.
+
+Each slot belongs to one unit interval, counted from its phase with whole unit intervals included,
+``n[k] = floor(phi + k * freq - lo)``, so a new interval begins at each window. The slicer keeps the interval of
+the last bit that it took and takes from each valid word the first slot of every later interval, in slot order,
+each with its slot index. Within a word that slot is the centre. Between two words the proportional correction
+moves ``phi`` by ``E >>> KP``. Where it moves ``phi`` back, slots whose interval has already given its bit give
+none. Where it moves ``phi`` forward past the window of an interval, slot 0 takes that interval's bit, at most
+``E >>> KP`` after the window. Every unit interval thus gives exactly one bit, and the gearbox packs them into a
+continuous stream. A word carries at most ``N_INTERP`` + 1 bits, since ``freq`` is at most ``N_INTERP / 32`` UI
+per sample. A word whose slots all lie in intervals already taken gives no bit and leaves the carried interval
+as it is.
+
+The NCO does not keep the whole unit intervals of ``phi``, so the slicer finds how many of them the phase passes
+from slot 31 of the last valid word to slot 0 of the next from the top four phase bits ``a`` and ``b`` of the two
+slots. With ``d = b - a`` (mod 16) read as a signed value in [-8, 8), the phase passes ``floor((a + d) / 16)``
+whole unit intervals, which is -1, 0 or 1. This is exact while the step from slot 31 to slot 0, ``freq`` less
+the correction, lies within 7/16 UI either way. With the stable gains under `Loop gains`_ the correction stays
+within a few hundredths of a UI, so the step stays near ``freq``, which is at most 0.19 UI at 6 Gb/s.
+Core reset and CMD.nco_load restart the carried interval, starting from the first word that carries the loaded
+phase, and that word takes slot 0 only when it is a centre. Invalid words leave the carried interval as it is.
+The carried interval is decided within the slicer's two stages, so the stage timing in `Pipeline`_ is unchanged.
+
+In release 1.0 each word took its centre slots alone, so a bit whose centre fell at a word boundary was taken
+twice or not at all when the correction moved ``phi`` between the two words.
 
 Decode and frames
 -----------------
 
 Bits are in transmission order ``abcdei fghj``, ``a`` first. comma_align searches all ten offsets for K28.5
 (0011111010 or 1100000101 in that order) and locks the symbol boundary at the first comma (STATUS.aligned). It
-realigns at any later comma found at another offset. Two decoders take up to two symbols per cycle. Each symbol
+realigns at any later comma found at another offset. After core reset the search reads nine zero bits ahead of
+the first bit, so a stream that begins with the last eight or nine bits of 0011111010 aligns on it. Two decoders take up to two symbols per cycle. Each symbol
 carries its byte, a K flag, an error flag (code or running disparity), and the slot of its last bit.
 DECODE_ERRORS counts errored symbols (32-bit, saturating), and SYMBOL_COUNT counts symbols decoded without error
 (32-bit, wrapping).
@@ -674,9 +700,17 @@ and dump does not move bins.
 Arbitration and counts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In each bank the lowest requesting lane wins and the others are dropped. DROP_COUNT adds the number dropped (0 to
-7 per word) and SAMPLE_TOTAL adds 8 for every valid word offered while running. Both are 48 bits, so accepted
-updates plus DROP_COUNT equal SAMPLE_TOTAL exactly. A clear sweep sets both to zero.
+In each bank the requesting lane that comes first in the word's lane order wins and the others are dropped. The
+order follows a 4-bit turn count ``t``, which core reset and the start of every clear sweep set to zero and which
+advances by one with each word binned while running. Invalid words and words while stopped leave it unchanged.
+While ``t[3] = 0`` the order starts at lane ``t[2:0]`` and runs upward (``t[2:0] + 1`` next, mod 8), and while
+``t[3] = 1`` it starts there and runs downward. In 16 successive words each lane comes first twice and each of two
+lanes comes before the other 8 times, so two lanes that meet win equally often unless the data repeats with the
+turn. Release 1.0 gave the bank to the lowest requesting lane, so all drops fell on the higher lanes.
+
+DROP_COUNT adds the number dropped (0 to 7 per word), which does not depend on the order, and SAMPLE_TOTAL adds 8
+for every valid word offered while running. Both are 48 bits, so accepted updates plus DROP_COUNT equal
+SAMPLE_TOTAL exactly. A clear sweep sets both to zero.
 
 Bank pipeline and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,8 +724,8 @@ The one-cycle path is derived under `Bank path`_.
 Clear, dump and command order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clear sweep writes zero to rows 0 to 127 of all banks in 128 cycles, latches ``thr_l`` and zeroes SAMPLE_TOTAL
-and DROP_COUNT. It is started by CMD.clear and by itself after core reset.
+A clear sweep writes zero to rows 0 to 127 of all banks in 128 cycles, latches ``thr_l`` and zeroes SAMPLE_TOTAL,
+DROP_COUNT and the turn count. It is started by CMD.clear and by itself after core reset.
 
 A dump reads all 1024 words in phase-amplitude order, word ``w = 16 * phase + a`` with ``a = amp[7:4]``, mapped
 to bank and row with ``thr_l``, into the dump FIFO (8 x 64 bits, core to rd). It first takes a snapshot of
@@ -732,9 +766,9 @@ The readout on rd_clk sends two kinds of packet on the AXI4-Stream, each closed 
 axis_tlast = 1. An event packet carries 1 to 16 records, those waiting when its header is sent. A dump packet
 carries two header words with the snapshot of SAMPLE_TOTAL and DROP_COUNT and the 1024 histogram words. Packets
 are never interleaved, and a pending dump goes first between packets. Event packets are sent while CTRL.event_en = 1 and
-records are waiting. A reset of core seen in rd lets the readout finish the beat in flight and then close the
-packet with a trailer marked aborted, under the condition given in `Effect of each reset alone`_. Formats and
-rules are in *kapok_trig interface*.
+records are waiting. A reset of core seen in rd lets the readout send the word in its output register and a
+record read in flight, and then close the packet with a trailer marked aborted (see `Effect of each reset
+alone`_). Formats and rules are in *kapok_trig interface*.
 
 Trigger latency
 ---------------

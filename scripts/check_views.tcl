@@ -164,7 +164,18 @@ if { $lef ne "" } {
   }
   puts "LEF: [dict size $pins] pins, signal pins by side: $per_side"
 
-  # the top may route over no part of the block on the signal layers
+  # The top may route over no part of the block on the signal layers. With
+  # KEEPOUT_OPEN at 1 it may route over the keep-out's wire blockages.
+  set open [dict create]
+  if { [info exists ::env(KEEPOUT_OPEN)] && $::env(KEEPOUT_OPEN) } {
+    foreach obstruction [$block getObstructions] {
+      if { [$obstruction getInstance] ne "NULL" } {
+        continue
+      }
+      set box [$obstruction getBBox]
+      dict incr open [[$box getTechLayer] getName] [expr { [$box getDX] * [$box getDY] }]
+    }
+  }
   set blocked [dict create]
   set layer ""
   foreach line $obstructions {
@@ -172,17 +183,19 @@ if { $lef ne "" } {
       continue
     }
     if { [regexp {RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $line -> x1 y1 x2 y2] } {
-      dict set blocked $layer [expr { [dict exists $blocked $layer] ? [dict get $blocked $layer] : 0.0 } \
-        + ($x2 - $x1) * ($y2 - $y1)]
+      set before [expr { [dict exists $blocked $layer] ? [dict get $blocked $layer] : 0.0 }]
+      dict set blocked $layer [expr { $before + ($x2 - $x1) * ($y2 - $y1) }]
     }
   }
   set coverage {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set area [expr { [dict exists $blocked $layer] ? [dict get $blocked $layer] : 0.0 }]
     set fraction [expr { min(1.0, $area / ($width * $height)) }]
-    lappend coverage [format "%s %.0f%%" $layer [expr { 100 * $fraction }]]
-    if { $layer ni {M8 M9} && $fraction < 0.999 } {
-      fail [format "LEF blocks %.1f%% of %s, not all of it" [expr { 100 * $fraction }] $layer]
+    set expected [expr { 1.0 - ([dict exists $open $layer] ? [dict get $open $layer] : 0) / ($width * $height * $dbu * $dbu) }]
+    lappend coverage [format "%s %.1f%%" $layer [expr { 100 * $fraction }]]
+    if { $layer ni {M8 M9} && abs($fraction - $expected) > 0.001 } {
+      fail [format "LEF blocks %.1f%% of %s, not %.1f%%" [expr { 100 * $fraction }] $layer [expr { 100 * $expected }]]
     }
   }
   puts "LEF blockages: [join $coverage {, }]"
@@ -302,7 +315,7 @@ set channel [open $::env(SUMMARY) w]
 puts $channel "Netlist, LEF and Liberty against the database: [dict size $ports] signal ports and\
   [dict size $supplies] supplies in each, LEF size equal to the outline, every LEF pin on its side\
   ([join [lmap {side count} $per_side { list $side $count }] {, }]), M1 to M7 blocked over the whole\
-  outline, [llength $models] Liberty models with the same pins and directions and the supplies as pg_pins,\
+  outline[expr { [dict size $open] ? " less the keep-out" : "" }], [llength $models] Liberty models with the same pins and directions and the supplies as pg_pins,\
   clock insertion rising from FF to TT to SS in each mode"
 close $channel
 puts "views check: pass"

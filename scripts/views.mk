@@ -16,6 +16,11 @@ VIEWS_TOLERANCE ?= 3.0
 VIEWS_LOAD ?= 10
 VIEWS_LOAD_TOLERANCE ?= 10.0
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# 1 leaves the abstract open over the keep-out on the layers of its wire blockages
+VIEWS_KEEPOUT_OPEN ?= 0
+ifeq ($(VIEWS_KEEPOUT_OPEN),1)
+VIEWS_LEF_OPEN = , except M1 to M7, which are open over the keep-out
+endif
 
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
@@ -26,7 +31,7 @@ VIEWS_FILES = $(VIEWS_DIR)/kapok_trig.gds $(VIEWS_DIR)/kapok_trig.lef $(VIEWS_LI
 VIEWS_CHECKS = $(VIEWS_WORK)/check_views.txt $(VIEWS_WORK)/check_lef_gds.txt \
   $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/check_$(model).txt)
 
-.PHONY: views views-build views-lef views-liberty hold-report
+.PHONY: views views-build views-lef views-liberty check-lef-gds check-lef-release hold-report views-setting
 
 # the sessions run VIEWS_JOBS at a time, whatever the calling make's -j
 views:
@@ -65,8 +70,14 @@ $(VIEWS_DIR)/kapok_trig.spef: $(VIEWS_SPEF) | $(VIEWS_DIR)
 $(VIEWS_DIR)/kapok_trig_%.sdc: constraints/kapok_trig_%.sdc | $(VIEWS_DIR)
 	$(views_copy)
 
-$(VIEWS_DIR)/kapok_trig.lef: $(VIEWS_DB) scripts/write_views.tcl | $(VIEWS_DIR)/logs
-	VIEW=lef OUTPUT=$@ DB=$(VIEWS_DB) \
+# the abstract is written again when the keep-out setting changes
+$(VIEWS_WORK)/keepout_open.txt: views-setting | $(VIEWS_WORK)
+	@echo $(VIEWS_KEEPOUT_OPEN) | cmp -s - $@ || echo $(VIEWS_KEEPOUT_OPEN) > $@
+
+views-setting:
+
+$(VIEWS_DIR)/kapok_trig.lef: $(VIEWS_DB) scripts/write_views.tcl $(VIEWS_WORK)/keepout_open.txt | $(VIEWS_DIR)/logs
+	VIEW=lef OUTPUT=$@ DB=$(VIEWS_DB) KEEPOUT_OPEN=$(VIEWS_KEEPOUT_OPEN) \
 	  $(VIEWS_OPENROAD) scripts/write_views.tcl > $(VIEWS_DIR)/logs/kapok_trig_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/kapok_trig_lef.log; exit 1; }
 
@@ -96,7 +107,8 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_model,$(mode))))
 $(VIEWS_WORK)/check_views.txt: $(VIEWS_DIR)/kapok_trig.v $(VIEWS_DIR)/kapok_trig.lef $(VIEWS_LIBERTY) \
   scripts/check_views.tcl | $(VIEWS_WORK) $(VIEWS_DIR)/logs
 	DB=$(VIEWS_DB) NETLIST=$(VIEWS_DIR)/kapok_trig.v LEF=$(VIEWS_DIR)/kapok_trig.lef LIBERTY="$(VIEWS_LIBERTY)" \
-	  SUMMARY=$@ $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_views.log 2>&1 \
+	  KEEPOUT_OPEN=$(VIEWS_KEEPOUT_OPEN) SUMMARY=$@ \
+	  $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_views.log 2>&1 \
 	  || { grep -v '^\[\|^ ' $(VIEWS_DIR)/logs/check_views.log; exit 1; }
 
 $(VIEWS_WORK)/check_lef_gds.txt: $(VIEWS_DIR)/kapok_trig.lef $(VIEWS_DIR)/kapok_trig.gds scripts/check_lef_gds.py \
@@ -113,7 +125,7 @@ $(VIEWS_DIR)/README.txt: $(VIEWS_CHECKS) | $(VIEWS_DIR)
 	  echo "kapok_trig.spef is a copy of $(VIEWS_SPEF)."; \
 	  echo "kapok_trig_func.sdc and kapok_trig_shift.sdc are the functional and scan shift constraints."; \
 	  echo "kapok_trig.lef is the abstract of $(VIEWS_DB), with every layer that the"; \
-	  echo "block uses blocked over the whole outline. The supplies are pins on the M9 straps."; \
+	  echo "block uses blocked over the whole outline$(VIEWS_LEF_OPEN). The supplies are pins on the M9 straps."; \
 	  echo; \
 	  echo "kapok_trig_MODE_CORNER.lib are timing models of $(VIEWS_DB) at SS, TT and FF in"; \
 	  echo "functional mode (func) and in scan shift mode (shift). The functional models have no scan arcs,"; \
@@ -149,6 +161,17 @@ $(VIEWS_DIR)/README.txt: $(VIEWS_CHECKS) | $(VIEWS_DIR)
 	  cat $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/check_$(model).txt); \
 	} > $@.part
 	mv $@.part $@
+
+check-lef-gds: $(VIEWS_WORK)/check_lef_gds.txt
+	@cat $<
+
+# abstract of a release against its predecessor's: outline and pins alike,
+# M1 to M7 open over the keep-out alone, every other layer as before
+LEF_REFERENCE ?= build/views/kapok_trig.lef
+LEF_RELEASE ?= $(VIEWS_DIR)/kapok_trig.lef
+check-lef-release: $(LEF_RELEASE) scripts/check_lef_release.tcl | $(VIEWS_DIR)/logs
+	set -o pipefail; REFERENCE=$(LEF_REFERENCE) RELEASE=$(LEF_RELEASE) \
+	  $(VIEWS_OPENROAD) scripts/check_lef_release.tcl | tee $(VIEWS_DIR)/logs/check_lef_release.log
 
 # classified hold report of a run, from its database and its sign-off timing
 HOLD_DB ?= $(RESULTS)/6_final.odb

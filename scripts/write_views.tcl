@@ -21,10 +21,103 @@ proc require_output { path } {
 
 require_input $::env(DB)
 
+# rectangles {x1 y1 x2 y2} less one box
+proc subtract_box { rects box } {
+  lassign $box bx1 by1 bx2 by2
+  set pieces {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if { $bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1 } {
+      lappend pieces $rect
+      continue
+    }
+    set low [expr { max($y1, $by1) }]
+    set high [expr { min($y2, $by2) }]
+    foreach piece [list [list $x1 $y1 $x2 $by1] [list $x1 $by2 $x2 $y2] \
+      [list $x1 $low $bx1 $high] [list $bx2 $low $x2 $high]] {
+      lassign $piece px1 py1 px2 py2
+      if { $px1 < $px2 && $py1 < $py2 } {
+        lappend pieces $piece
+      }
+    }
+  }
+  return $pieces
+}
+
+proc microns { values dbu } {
+  return [lmap value $values { regsub {\.?0+$} [format %.3f [expr { $value / double($dbu) }]] "" }]
+}
+
+# wire blockages of the keep-out, by layer: obstructions of the block inside
+# one of its hard placement blockages
+proc keepout_boxes { block } {
+  set boxes [dict create]
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] || [$blockage getInstance] ne "NULL" } {
+      continue
+    }
+    set area [$blockage getBBox]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { [$obstruction getInstance] eq "NULL" && [$box xMin] >= [$area xMin] && [$box yMin] >= [$area yMin]
+        && [$box xMax] <= [$area xMax] && [$box yMax] <= [$area yMax] } {
+        dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # abstract
 if { $view eq "lef" } {
   read_db $::env(DB)
-  write_abstract_lef -bloat_occupied_layers $output
+  write_abstract_lef -bloat_occupied_layers $output.part
+  require_output $output.part
+  set channel [open $output.part]
+  set text [read $channel]
+  close $channel
+  file delete $output.part
+
+  # The writer blocks every layer that the block uses over the whole outline.
+  # With the keep-out open, a layer of its wire blockages is blocked over the
+  # outline less those boxes instead, so the chip can route there.
+  if { [info exists ::env(KEEPOUT_OPEN)] && $::env(KEEPOUT_OPEN) } {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set keepout [keepout_boxes $block]
+    if { [dict size $keepout] == 0 } {
+      error "no wire blockage inside a placement blockage, so no keep-out to open"
+    }
+    if { ![regexp -indices {\n  OBS\n.*?\n  END\n} $text span] } {
+      error "the abstract has no obstructions"
+    }
+    set obstructions [string range $text {*}$span]
+    dict for {layer boxes} $keepout {
+      set pattern "\n(\\s*)LAYER $layer ;\n(\\s*)RECT\\s+(\\S+) (\\S+) (\\S+) (\\S+) ;\n(?!\\s*RECT)"
+      if { ![regexp $pattern $obstructions match indent rect_indent x1 y1 x2 y2]
+        || [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }] ne $outline } {
+        error "$layer is not blocked by one rectangle over the outline"
+      }
+      set rects [list $outline]
+      foreach box $boxes {
+        set rects [subtract_box $rects $box]
+      }
+      set lines "\n${indent}LAYER $layer ;\n"
+      foreach rect $rects {
+        append lines "${rect_indent}RECT  [microns $rect $dbu] ;\n"
+      }
+      set obstructions [string map [list $match $lines] $obstructions]
+      puts "$layer open over [join [lmap box $boxes { microns $box $dbu }] {, }]"
+    }
+    set text [string replace $text {*}$span $obstructions]
+  }
+
+  set channel [open $output.part w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $output.part $output
   require_output $output
   exit
 }

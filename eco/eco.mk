@@ -1,0 +1,82 @@
+# Release 1.1: the patched RTL, bench, model and cases in a copy, its
+# synthesis, and the ECO that takes the 1.0 routed database to it.
+ECO11_SRC ?= build/eco/src
+ECO11_PATCH = eco/release_1_1.patch
+ECO11_VARIANT ?= eco11
+ECO11_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/$(ECO11_VARIANT)
+ECO11_LOGS = $(FLOW_WORK)/logs/asap7/kapok_trig/$(ECO11_VARIANT)
+ECO11_WORK = build/eco/work/$(ECO11_VARIANT)
+ECO11_CONFIG = signoff/kapok_trig_eco.toml
+
+# repair targets on the changed logic, in ps, and the macro clock lead window
+ECO11_SETUP_MARGIN ?= 5
+ECO11_HOLD_MARGIN ?= 8
+ECO11_LEAD_MIN ?= 2
+ECO11_LEAD_MAX ?= 18
+
+ECO11_RUN = TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
+  ECO_DIR=$(CURDIR)/eco ECO_SOURCE=$(ECO_RESULTS) ECO_PLAN=$(CURDIR)/$(ECO11_WORK)/plan.tcl \
+  ECO_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO11_HOLD_MARGIN) \
+  ECO_LEAD_MIN=$(ECO11_LEAD_MIN) ECO_LEAD_MAX=$(ECO11_LEAD_MAX)
+
+.PHONY: eco-src eco11-synth eco11 function-eco signoff-eco
+
+# the copy: 1.0's sources with the patch applied, and cases from its model
+eco-src: $(ECO11_SRC)/.patched
+
+$(ECO11_SRC)/.patched: $(ECO11_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py model/murphi/* models/*.sv)
+	rm -rf $(ECO11_SRC)
+	mkdir -p $(ECO11_SRC)
+	cp -a rtl tb model models tests $(ECO11_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO11_SRC) < $(ECO11_PATCH)
+	cd $(ECO11_SRC) && python3 model/gen_cases.py --out tests/cases
+	touch $@
+
+# synthesis of the patched RTL, as 1.0's
+eco11-synth: $(ECO11_RESULTS)/1_synth.odb
+
+$(ECO11_RESULTS)/1_synth.odb: $(ECO11_SRC)/.patched flow/config.mk
+	TMPDIR=/tmp $(FLOW_MAKE) FLOW_VARIANT=$(ECO11_VARIANT) \
+	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO11_SRC)/rtl/*.sv))" synth
+
+# connectivity of both, and the change list
+$(ECO11_WORK)/routed.txt: $(ECO_RESULTS)/6_final.odb eco/dump_netlist.tcl
+	mkdir -p $(@D)
+	DUMP_DB=$< DUMP_OUT=$@ openroad -no_init -no_splash -exit eco/dump_netlist.tcl > $@.log 2>&1 \
+	  || { tail $@.log; exit 1; }
+
+$(ECO11_WORK)/synth.txt: $(ECO11_RESULTS)/1_synth.odb eco/dump_netlist.tcl
+	mkdir -p $(@D)
+	DUMP_DB=$< DUMP_OUT=$@ openroad -no_init -no_splash -exit eco/dump_netlist.tcl > $@.log 2>&1 \
+	  || { tail $@.log; exit 1; }
+
+# cell functions from the slow corner's Liberty, one flavour
+ECO11_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)
+
+$(ECO11_WORK)/plan.tcl: $(ECO11_WORK)/routed.txt $(ECO11_WORK)/synth.txt eco/netlist_eco.py
+	set -o pipefail; python3 eco/netlist_eco.py $(ECO11_WORK)/routed.txt $(ECO11_WORK)/synth.txt --plan $@.part \
+	  --liberty $(ECO11_LIBERTY) | tee $(ECO11_WORK)/plan.log
+	mv $@.part $@
+
+# new logic placed and stitched, repaired, then routed
+$(ECO11_RESULTS)/6_0_eco11_change.odb: $(ECO11_WORK)/plan.tcl $(ECO_RESULTS)/6_final.odb \
+  $(ECO_RESULTS)/6_final.spef eco/eco.tcl eco/macro_clocks.tcl
+	$(ECO11_RUN) ECO_STEP=change RUN_LOG_NAME_STEM=6_0_eco11_change || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_change.odb
+	$(ECO11_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_0_eco11_route || { rm -f $@; exit 1; }
+
+# final report, netlist, parasitics and GDS, then the timing after the ECO
+$(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
+	rm -f $@ $(ECO11_RESULTS)/6_final.gds
+	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
+	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
+	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log) $@
+
+eco11: flow-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO11_LOGS)/6_0_eco_report.log
+
+# function checks of the 1.1 design
+function-eco: eco-src
+	$(SIGNOFF) run $(ECO11_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco -j $(FLOW_THREADS)

@@ -1,0 +1,717 @@
+set step_start [clock milliseconds]
+
+proc step_done { name } {
+  set now [clock milliseconds]
+  set peak [exec awk {/VmHWM/ { print int($2 / 1024) }} /proc/[pid]/status]
+  puts [format "eco11: %s %s took %.1f s, peak memory %d MB" $::env(ECO_STEP) $name \
+    [expr { ($now - $::step_start) / 1000.0 }] $peak]
+  set ::step_start $now
+}
+
+proc read_text { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc load_timing { db spef } {
+  source $::env(PLATFORM_TCL)
+  suppress_message STA 1111
+  suppress_message STA 1212
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  source $::env(LAYER_PARASITICS_FILE)
+  if { $spef ne "" } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    set ::extracted_wires 1
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_state { label } {
+  foreach corner $::env(CORNERS) {
+    set fields {}
+    foreach {check min_max} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+      lappend fields [format "%s %.1f ps on %d endpoints" $check \
+        [worst_slack -$min_max -corner $corner] [llength $paths]]
+    }
+    puts "eco11: $label $corner: [join $fields {, }]"
+  }
+  foreach corner $::env(CORNERS) {
+    puts "eco11: $label $corner: worst slew"
+    report_check_types -max_slew -corner $corner -digits 1
+  }
+}
+
+proc cell_masters { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE_SPACER" } {
+      dict set masters [$inst getName] [list [$master getName] [$inst getLocation]]
+    }
+  }
+  return $masters
+}
+
+proc net_pins { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc find_net { name } {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 791 "ECO plan names net $name, which the database lacks."
+  }
+  return $net
+}
+
+proc find_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 792 "ECO plan names instance $name, which the database lacks."
+  }
+  return $inst
+}
+
+proc output_loads { inst } {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set net [$iterm getNet]
+      incr loads [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 }]
+    }
+  }
+  return $loads
+}
+
+# combinational cells that drive nothing any more, and then their drivers
+proc sweep_dead { seeds } {
+  set block [ord::get_db_block]
+  set removed {}
+  set queue [lsort -unique [lmap inst $seeds { $inst getName }]]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach name $queue {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isSequential] || [$master getType] ne "CORE" || [$master isBlock] } {
+        continue
+      }
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      if { [llength $outputs] == 0 || [output_loads $inst] > 0 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [$net getFirstOutput] ne "NULL" } {
+          lappend next [[[$net getFirstOutput] getInst] getName]
+        }
+      }
+      dict set removed $name [$master getName]
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    set queue [lsort -unique $next]
+  }
+  return $removed
+}
+
+# the scan pins that a net reaches, through hold buffers that may also
+# carry functional loads
+proc scan_pins { net } {
+  set found {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if { ($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master]) \
+        || [string match scan_out_gate_* [$inst getName]] } {
+        lappend found $iterm
+      } elseif { [regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL" } {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# each chain's flops, from its scan_in port
+proc trace_chains { } {
+  set block [ord::get_db_block]
+  set chains {}
+  for { set chain 0 } { 1 } { incr chain } {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if { $bterm eq "NULL" } {
+      break
+    }
+    set flops {}
+    set net [$bterm getNet]
+    set seen 0
+    while { $net ne "NULL" && [incr seen] < 100000 } {
+      set loads [scan_pins $net]
+      if { [llength $loads] != 1 } {
+        utl::error FLW 805 "Chain $chain reaches [llength $loads] scan pins from net [$net getName]."
+      }
+      set inst [[lindex $loads 0] getInst]
+      if { [string match scan_out_gate_* [$inst getName]] } {
+        break
+      }
+      if { [string match SDF* [[$inst getMaster] getName]] } {
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set net [[$inst findITerm Q] getNet]
+      }
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [regexp {^(BUF|INV|HB|ICG)} $master] || [string match macro_clock* [[$driver getInst] getName]] } {
+      set input [expr { [string match ICG* $master] ? "CLK" : "A" }]
+      set net [[[$driver getInst] findITerm $input] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance { a b } {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# Each new cell starts at the mean place of the placed cells and ports that
+# it connects to, new cells following those already set.
+proc seed_places { insts } {
+  set block [ord::get_db_block]
+  set placed {}
+  for { set round 0 } { $round < 20 && [llength $insts] > [dict size $placed] } { incr round } {
+    foreach inst $insts {
+      if { [dict exists $placed [$inst getName]] } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK" } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if { $peer eq $inst } {
+            continue
+          }
+          if { [$peer getPlacementStatus] ne "NONE" || [dict exists $placed [$peer getName]] } {
+            lassign [centre $peer] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+      set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+  foreach inst $insts {
+    if { ![dict exists $placed [$inst getName]] } {
+      utl::error FLW 793 "No place found for new cell [$inst getName]."
+    }
+  }
+}
+
+# only the given cells move
+proc legalize_only { names } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set overlaps [check_placement -verbose]
+  if { $overlaps > 0 } {
+    utl::error FLW 794 "$overlaps placement violations after the ECO's placement."
+  }
+}
+
+# nets with M1 or M2 wiring over a pin of a new or changed cell
+proc nets_over_pins { changed skip } {
+  set block [ord::get_db_block]
+  set tile 2000
+  set boxes {}
+  dict for {name -} $changed {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set bounds [list [expr { [$box xMin] - 50 }] [expr { [$box yMin] - 50 }] \
+        [expr { [$box xMax] + 50 }] [expr { [$box yMax] + 50 }]]
+      lassign $bounds x0 y0 x1 y1
+      for {set i [expr { $x0 / $tile }]} {$i <= $x1 / $tile} {incr i} {
+        for {set j [expr { $y0 / $tile }]} {$j <= $y1 / $tile} {incr j} {
+          dict lappend boxes $i,$j $bounds
+        }
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    set hit 0
+    $paths begin [$net getWire]
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set i [expr { $x0 / $tile }]} {!$hit && $i <= $x1 / $tile} {incr i} {
+          for {set j [expr { $y0 / $tile }]} {!$hit && $j <= $y1 / $tile} {incr j} {
+            if { ![dict exists $boxes $i,$j] } {
+              continue
+            }
+            foreach bounds [dict get $boxes $i,$j] {
+              lassign $bounds bx0 by0 bx1 by1
+              if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $hit } {
+      dict set found [$net getName] 1
+    }
+  }
+  return $found
+}
+
+source $::env(FLOW_DIR)/floorplan_rules.tcl
+source $::env(FLOW_DIR)/macro_clock_buffers.tcl
+source $::env(ECO_DIR)/macro_clocks.tcl
+
+if { $::env(ECO_STEP) eq "change" } {
+  set source_dir $::env(ECO_SOURCE)
+  load_timing $source_dir/6_final.odb $source_dir/6_final.spef
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  step_done load
+  report_state before
+  step_done timing
+
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # macro clock flavours on the extracted wires, before any wire is estimated
+  retune_macro_clocks
+  step_done macro_clocks
+
+  remove_fillers
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  set chains_before [trace_chains]
+  set lengths_before [lmap chain $chains_before { llength $chain }]
+  puts "eco11: before: [llength $chains_before] chains of [tcl::mathfunc::min {*}$lengths_before] to\
+ [tcl::mathfunc::max {*}$lengths_before] flops"
+
+  # the change list of eco/netlist_eco.py
+  set new_flops {}
+  set new_cells {}
+  set removed_flops {}
+  set reconnected 0
+  set seeds {}
+  foreach line [split [read_text $::env(ECO_PLAN)] "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    set kind [lindex $line 0]
+    switch $kind {
+      net {
+        odb::dbNet_create $block [lindex $line 1]
+      }
+      flop {
+        lassign $line - name master references
+        set twin [scan_twin $master]
+        set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict set new_flops $name $references
+      }
+      cell {
+        lassign $line - name master pins
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        if { $inst eq "NULL" } {
+          utl::error FLW 795 "Cannot create $name ($master)."
+        }
+        foreach {pin net_name} $pins {
+          [$inst findITerm $pin] connect [find_net $net_name]
+        }
+        lappend new_cells $name
+      }
+      connect {
+        lassign $line - inst_name pin net_name
+        if { $inst_name eq "<port>" } {
+          utl::error FLW 796 "ECO plan changes the logic of output port $pin, which this script does not do."
+        }
+        set iterm [[find_inst $inst_name] findITerm $pin]
+        if { [$iterm getNet] ne "NULL" } {
+          set driver [[$iterm getNet] getFirstOutput]
+          if { $driver ne "NULL" } {
+            lappend seeds [$driver getInst]
+          }
+          $iterm disconnect
+        }
+        $iterm connect [find_net $net_name]
+        incr reconnected
+      }
+      remove {
+        lappend removed_flops [lindex $line 1]
+      }
+      default {
+        utl::error FLW 797 "ECO plan line not understood: $line"
+      }
+    }
+  }
+  puts "eco11: plan: [dict size $new_flops] new flops, [llength $new_cells] new cells, $reconnected pins\
+ reconnected, [llength $removed_flops] flops to remove"
+
+  set swept [sweep_dead $seeds]
+
+  # a removed flop leaves its chain joined around it
+  set seeds {}
+  foreach name $removed_flops {
+    set inst [find_inst $name]
+    set scan_in [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    foreach iterm [scan_pins $output] {
+      $iterm disconnect
+      $iterm connect $scan_in
+    }
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        utl::error FLW 798 "Removed flop $name still drives [[$iterm getInst] getName]."
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [$net getFirstOutput] ne "NULL" } {
+        lappend seeds [[$net getFirstOutput] getInst]
+      }
+    }
+    odb::dbInst_destroy $inst
+    puts "eco11: removed flop $name"
+  }
+  set swept [dict merge $swept [sweep_dead [lsort -unique $seeds]]]
+  puts "eco11: [dict size $swept] cells left without loads were removed"
+  step_done change
+
+  # places: new logic beside what it connects to, then legal
+  set moving {}
+  foreach name [concat [dict keys $new_flops] $new_cells] {
+    dict set moving $name 1
+  }
+  seed_places [lmap name [dict keys $moving] { find_inst $name }]
+  legalize_only $moving
+  step_done place
+
+  # each new flop on the leaf of its nearest peer, and into the nearest of
+  # the shortest chains of its own tree, after a flop of that tree
+  set chains [trace_chains]
+  set scan_seeds {}
+  set chain_of {}
+  set lengths {}
+  set index 0
+  foreach chain $chains {
+    foreach flop $chain {
+      dict set chain_of [$flop getName] $index
+    }
+    lappend lengths [llength $chain]
+    incr index
+  }
+  dict for {name references} $new_flops {
+    set inst [find_inst $name]
+    set best ""
+    foreach reference $references {
+      set peer [find_inst $reference]
+      if { $best eq "" || [distance $peer $inst] < [distance $best $inst] } {
+        set best $peer
+      }
+    }
+    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    set root [[tree_root [[$inst findITerm CLK] getNet]] getName]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set after ""
+    foreach flop [$block getInsts] {
+      if { ![dict exists $chain_of [$flop getName]] } {
+        continue
+      }
+      if { [lindex $lengths [dict get $chain_of [$flop getName]]] != $shortest } {
+        continue
+      }
+      if { [[tree_root [[$flop findITerm CLK] getNet]] getName] ne $root } {
+        continue
+      }
+      if { $after eq "" || [distance $flop $inst] < [distance $after $inst] } {
+        set after $flop
+      }
+    }
+    if { $after eq "" } {
+      utl::error FLW 799 "No chain at its shortest length has a flop of the tree of $name."
+    }
+    set chain [dict get $chain_of [$after getName]]
+    set output [[$after findITerm QN] getNet]
+    set continuing [scan_pins $output]
+    set new_output [odb::dbNet_create $block "${name}_scan"]
+    set qn [$inst findITerm QN]
+    if { [$qn getNet] eq "NULL" } {
+      $qn connect $new_output
+    } else {
+      odb::dbNet_destroy $new_output
+      set new_output [$qn getNet]
+    }
+    foreach iterm $continuing {
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $new_output
+      if { [$old_net getFirstOutput] ne "NULL" } {
+        lappend scan_seeds [[$old_net getFirstOutput] getInst]
+      }
+    }
+    [$inst findITerm SI] connect $output
+    lset lengths $chain [expr { [lindex $lengths $chain] + 1 }]
+    dict set chain_of $name $chain
+    puts "eco11: new flop $name on [[[$best findITerm CLK] getNet] getName], chain $chain after [$after getName]"
+  }
+  # hold buffers that served the moved scan pins alone
+  set swept_scan [sweep_dead $scan_seeds]
+  puts "eco11: [dict size $swept_scan] scan path buffers left without loads were removed"
+  set swept [dict merge $swept $swept_scan]
+  set chains_after [trace_chains]
+  set lengths_after [lmap chain $chains_after { llength $chain }]
+  puts "eco11: after: [llength $chains_after] chains of [tcl::mathfunc::min {*}$lengths_after] to\
+ [tcl::mathfunc::max {*}$lengths_after] flops"
+  if { [tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after] > 1 } {
+    utl::error FLW 800 "Chain lengths differ by more than one flop after the ECO."
+  }
+  step_done scan
+
+  # repair: new nets estimated from placement, the rest extracted
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_DIR)/hold_cells.tcl
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_start.rpt
+  est::set_parasitics_src placement
+  report_state changed
+  repair_design -verbose
+
+  # A lockup latch borrows, so the timer puts its setup slack at 0 ps on any
+  # path; setup repair with a margin would work on scan paths without end.
+  set_false_path -setup -to [get_pins scan_lockup_*/D]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  report_state repaired
+  step_done repair
+
+  set masters_after [cell_masters]
+  set changed {}
+  dict for {name entry} $masters_after {
+    if { ![dict exists $masters_before $name] || [lindex [dict get $masters_before $name] 0] ne [lindex $entry 0] } {
+      dict set changed $name 1
+    }
+  }
+  legalize_only $changed
+  set masters_after [cell_masters]
+  step_done placement
+
+  set rerouted {}
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      dict set rerouted $name 1
+    }
+  }
+  set crossing [nets_over_pins $changed $rerouted]
+  set rerouted [dict merge $rerouted $crossing]
+  dict for {name -} $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11.rpt
+
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name entry} $masters_after {
+    if { ![dict exists $masters_before $name] } {
+      incr added
+    } else {
+      lassign [dict get $masters_before $name] master location
+      if { $master ne [lindex $entry 0] } {
+        incr resized
+      }
+      if { $location ne [lindex $entry 1] } {
+        incr moved
+      }
+    }
+  }
+  set gone 0
+  dict for {name entry} $masters_before {
+    if { ![dict exists $masters_after $name] } {
+      incr gone
+    }
+  }
+  puts "eco11: cells added $added, removed $gone, resized $resized, moved $moved;\
+ [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over changed pins"
+  write_db $::env(RESULTS_DIR)/6_0_eco11_change.odb
+  step_done write
+} elseif { $::env(ECO_STEP) eq "route" } {
+  read_db $::env(RESULTS_DIR)/6_0_eco11_change.odb
+  set block [ord::get_db_block]
+  step_done load
+
+  set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco11_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$arguments } message] } {
+      break
+    }
+    set pins {}
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    foreach {- name} [regexp -all -inline {Pin (\S+) does not have access point} [read_text $log]] {
+      dict set pins $name 1
+    }
+    if { ![string match *DRT-1231* $message] || $attempt >= 3 || [dict size $pins] == 0 } {
+      error $message
+    }
+    dict for {pin_name -} $pins {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+      puts "eco11: $pin_name has no access point, net [$net getName] is routed again"
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    step_done "detailed_route attempt $attempt"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  step_done detailed_route
+  if { $violations > 0 } {
+    utl::error FLW 801 "$violations routing violations after the ECO's detailed route."
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 802 "Unrouted nets after the ECO's detailed route."
+  }
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco11_antennas.log] } {
+    utl::error FLW 803 "Antenna violations after the ECO's detailed route."
+  }
+  filler_placement $::env(FILL_CELLS)
+  set overlaps [check_placement -verbose]
+  if { $overlaps > 0 } {
+    utl::error FLW 804 "$overlaps placement violations after filler placement."
+  }
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  step_done finish
+} else {
+  utl::error FLW 790 "ECO_STEP is $::env(ECO_STEP), not change or route."
+}
