@@ -18,7 +18,7 @@ include flow/flow.mk flow/eco.mk eco/eco.mk
 SCAN_NETLIST = $(RESULTS)/6_final.v
 -include scripts/checks.mk scripts/sims.mk scripts/views.mk
 
-.PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture clean
+.PHONY: ci ci-flow test function cases model place early check-floorplan report-placed picture picture-eco clean
 .PHONY: cts route final eco signoff signoff-base signoff-eco report-timing grid-estimate
 
 # The database that integration checks read: global placement with the
@@ -62,6 +62,12 @@ report-placed: flow-place
 picture: eco
 	PLACED_ODB=$(RESULTS)/6_final.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
 	/usr/bin/python3 scripts/layout_picture.py build/cells.txt runs/images/layout.png
+
+# the same for release 1.1, with the cells that its ECO added or changed marked
+picture-eco: eco11
+	PLACED_ODB=$(RESULTS)/6_final.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
+	PLACED_ODB=$(ECO11_RESULTS)/6_final.odb CELLS_OUT=build/cells_1_1.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
+	/usr/bin/python3 scripts/layout_picture.py build/cells_1_1.txt runs/images/layout_1_1.png build/cells.txt
 
 # clock trees, routing, fill and GDS
 cts: flow-cts

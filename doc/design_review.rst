@@ -127,3 +127,55 @@ are ``kapok_trig_tb +test=NAME``, and sign-off checks are ``signoff run signoff/
      - high
      - core's internal reset asserts 8 core cycles after its synchronizer
      - ``+test=resets``, ``+test=reset_min`` (an arm at each rd cycle of a core reset)
+
+Release 1.1
+-----------
+
+The plan for release 1.1 was read once more for failures between its fixes and the rest of the design. Bench runs
+here are those of the patched bench (``eco/release_1_1.patch``), and sign-off checks use
+``signoff/kapok_trig_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Editing rtl/ in place fails the lock, and a run from synthesis moves every cell and rebuilds the trees, so
+       1.0's margins are lost
+     - high
+     - the changes are a patch applied to a copy, and ``eco/eco.tcl`` takes the 1.0 routed database to 1.1; added
+       flops are scan flops in the existing chains on existing leaves
+     - ``signoff run signoff/kapok_trig_eco.toml`` (frozen, equiv, goals), ``make scan-sim`` on the ECO's layout
+   * - F2
+     - One more slicer stage puts a hit in the start-of-frame word under the previous frame, since the mask test's
+       delay is fixed
+     - high
+     - the carry is decided in the slicer's two existing stages, with widths, delays and latency unchanged
+     - ``+test=slicer``, ``+test=mask`` (hits in the start-of-frame word and the words either side), trigger latency
+       in ``+test=workload``
+   * - F3
+     - With tready low through a core reset, the deferred trailer loads together with a record read from a reset
+       pointer, and 127 stale records follow
+     - high
+     - one abort flag, set while a packet is open and core is in reset and cleared when the trailer loads, gates
+       record reads, dump FIFO reads, the trailer and a new packet
+     - ``+test=resets`` (tready held on H0, H1, dump words and event records, a second core reset, an rd reset while
+       the abort is held), ``make model-eco``
+   * - F4
+     - At 1 Gb/s the eight lanes sample the same bit two to a quarter UI, so no choice of lane slots brings drops
+       to a quarter of the updates
+     - medium
+     - bank mapping, dump and reset lane slots unchanged; the drop fraction by rate is stated
+     - drop table in the integration notes from ``model/hist_drops.py``, drop fraction of ``+test=histogram``
+       against the model
+   * - F5
+     - Lowest lane wins, so lanes 4 to 7 take every drop and their phase columns stay under-filled
+     - medium
+     - lane order rotates by one each binned word and reverses every eight words, since rotation alone let lane
+       i + 1 lose 7 of 8 meetings with lane i
+     - per-lane drop blocks in ``+test=histogram``, ``model/hist_drops.py`` (fails on 1.0's rule)

@@ -139,10 +139,10 @@ cfg_rst_n
 
 rd_rst_n
    The readout output stage drops axis_tvalid, its packet state, abort flag and read pointers return to zero,
-   and acq_ready is low. In core, the event write pointer returns to zero, so records not yet read are discarded, a dump in
-   progress ends, and the arm and stop receiver and the snapshot handshake restart. A dump requested while the
-   readout is in reset stays pending until it leaves reset. Histogram contents, counters and trigger state are
-   kept.
+   and acq_ready is low. In core, the event write pointer returns to zero, so records not yet read are
+   discarded, a dump in progress ends, and the arm and stop receiver and the snapshot handshake restart. A dump
+   requested while the readout is in reset stays pending until it leaves reset. Histogram contents, counters and
+   trigger state are kept.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1281,7 +1281,9 @@ Verification
 ------------
 
 The reference model produces stimulus and expected results into ``tests/cases/``. The self-checking bench
-``kapok_trig_tb`` runs with ``+test=NAME``, and its runs are those below.
+``kapok_trig_tb`` runs with ``+test=NAME``, and its runs are those below, as release 1.1 has them. Release 1.0's
+bench, which judges the frozen RTL, had the threshold change as a run of its own (``thr_latch``) and no ``slicer``
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1296,12 +1298,17 @@ The reference model produces stimulus and expected results into ``tests/cases/``
        power
    * - histogram
      - every bin, bins plus drops against the sample total, forwarding on back-to-back updates of one row, drop
-       fraction against the model at 8 Gb/s with levels near 0x50 and 0xD0 (``FIGURE drop_fraction``)
-   * - thr_latch
-     - a threshold change between stop and dump
+       fraction against the model at 8 Gb/s with levels near 0x50 and 0xD0 (``FIGURE drop_fraction``), each
+       lane's share of drops among the lanes that meet, the long counters past their low segments, and a
+       threshold change between stop and dump
+   * - slicer
+     - every symbol count, decode error count, frame count and trigger against the model with a bit centre at the
+       word boundary and just past it at 1, 3 and 6 Gb/s, offsets of +200 and -200 ppm over about three passes of
+       a bit centre across the boundary, the phase stepping back at 1 Gb/s with KP = 3, gaps of invalid words and
+       an smp_rst_n pulse, and the NCO loaded mid-stream
    * - mask
-     - mask regions and every record's frame count and fields, hits in the first word of a frame, readout from
-       idle
+     - mask regions and every record's frame count and fields, hits in the first word of a frame and in the words
+       either side of the start-of-frame word, readout from idle
    * - crossing
      - crossing positions to 1/64 against the model, samples inside the band
    * - latency
@@ -1310,7 +1317,9 @@ The reference model produces stimulus and expected results into ``tests/cases/``
      - stop with the pipeline full, then clear and dump
    * - resets
      - each reset alone and together, in mid-traffic, in each cycle of a transfer between clocks, and an access
-       in the first cycle after each reset ends
+       in the first cycle after each reset ends; core resets with axis_tready holding H0, H1, a dump word or an
+       event record, a second core reset before the trailer and an rd reset while the abort is held, each
+       followed by the next packet
    * - reset_min
      - the resets at the minimum length, alone and together, from a random start state, an arm crossing at each
        rd cycle of a core reset, and the registers' reset values, access types, byte strobes and unmapped
@@ -1322,8 +1331,9 @@ The reference model produces stimulus and expected results into ``tests/cases/``
    * - backpressure
      - axis_tready held low during event and dump packets
 
-Two Murphi models (``make model``) check one bank's read-modify-write pipeline cycle by cycle, and the arm, stop,
-clear, dump and snapshot handshake between core_clk and rd_clk. ``make xprop-sim`` is a four-state simulation
+Two Murphi models check one bank's read-modify-write pipeline cycle by cycle, and the arm, stop, clear, dump and
+snapshot handshake between core_clk and rd_clk. ``make model-eco`` runs release 1.1's models from the patched
+copy, and ``make model`` release 1.0's, whose handshake model fails on the open packet that 1.1 fixes. ``make xprop-sim`` is a four-state simulation
 after reset in which no control output may be unknown.
 
 Protocol models
@@ -1340,21 +1350,36 @@ bins a word, full size, resets in mid-operation, stop together with clear or dum
 ``clear_counters`` and the threshold mapping.
 
 ``acq_handshake.m`` models the acq_arm toggle crossing, the snapshot request and acknowledge, the dump FIFO
-pointers (one entry), command sequencing, both reset ports with their synchronizers and the 8-cycle core reset
-delay, with two or three core_clk edges between rd_clk edges and one reset event a run. The readout follows the
-RTL. Its output register takes H0, H1, the data words and the trailer, the acknowledge takes the value of the
-request as H1 is loaded, and an open packet is closed with an aborted trailer in a cycle in which the readout sees
-the core reset and its output register can take a word. In core the dump, its snapshot request and the arm
-receiver are reset by the delayed core reset or by rd_rst_n. The model checks that both header words read the
-snapshot that core held, that a request comes only after the last one was acknowledged, that an arm taken while
-acq_ready is high arrives exactly once, that no complete packet's header carries counts from before a later
-clear, that a packet open when the readout sees a core reset ends with an aborted trailer, that acq_ready is low
-whenever either end of the arm crossing is in reset, and that every dump completes with its packet closed. It
-leaves out a second reset, acq_stop (the same circuit as acq_arm), count values, axis_tready low on words other
-than H0 and the trailer, a late sample of the dump FIFO write pointer in rd (with one entry it only delays a
-word), event packets and FIFO depth above 1.
+pointers and the event memory pointers (one entry each), command sequencing, both reset ports with their
+synchronizers and the 8-cycle core reset delay, with two or three core_clk edges between rd_clk edges. The
+readout follows the RTL cycle by cycle. Its output register takes the event header, records, H0, H1, the data
+words and the trailer, and a record read returns into the register at the next rd edge. The acknowledge takes
+the value of the request as H1 is loaded. The abort flag is set while a packet is open and the readout sees the
+core reset, stops record and dump FIFO reads, makes the trailer aborted and clears when the trailer loads. In
+core the dump, its snapshot request, the event write pointer and the arm receiver are reset by the delayed core
+reset or by rd_rst_n.
 
-.. list-table:: Model runs, ``make model`` with two threads
+The model runs in two settings. The first has acq_arm pulses, stop, clear and dump commands and one reset event a
+run, with axis_tready low only on H0 and the trailer. The readout setting has mask hits that write records, dump
+commands, axis_tready low on any word, and a second reset event (either port, or both) while a packet cut by a
+core reset is open or its trailer waits. In both a dump command comes only while no dump is pending, and a clear
+only while neither is pending.
+
+The model checks that both header words read the snapshot that core held, that a request comes only after the
+last one was acknowledged, that an arm taken while acq_ready is high arrives exactly once, that no complete
+packet's header carries counts from before a later clear, that a packet open when the readout sees a core reset
+sends no further record or dump word, that a trailer is marked aborted exactly when a core reset cut its packet,
+that a record is read only once written and not yet read or discarded (outside rd's own reset), that a record is
+written only to a free entry and its read finds the output register free, that acq_ready is low whenever either
+end of the arm crossing is in reset, and that every dump can complete with its packet closed and every record can
+be read. Its covers include each kind of word held on the bus through a whole core reset, a record read in flight
+as the reset is seen, and a second core reset and an rd reset while the abort flag is set. It leaves out acq_stop
+(the same circuit as acq_arm), count values, a late sample of the dump FIFO and event write pointers in rd and of
+the event read pointer in core (with one entry a late sample only delays a word), FIFO and memory depth above 1
+(so an event packet carries one record), changes of CTRL.event_en, a third reset event, acq_arm in the readout
+setting, a clear while a dump is pending, and a repeated clear or dump while the same one is pending.
+
+.. list-table:: Model runs of release 1.1, ``make model-eco`` with two threads
    :header-rows: 1
    :widths: 34 36 16 14
 
@@ -1365,26 +1390,27 @@ word), event packets and FIFO depth above 1.
    * - ``hist_bank.m``
      - no error
      - 212,596
-     - 70 s
+     - 75 s
    * - ``acq_handshake.m``
-     - fails "packet cut by a core reset ends aborted"
-     - 208,555 to the error
-     - 8 s
-   * - ``acq_handshake.m`` with the abort held until the trailer
      - no error
-     - 1,651,151
-     - 217 s
+     - 1,225,738
+     - 189 s
+   * - ``acq_handshake.m``, readout setting
+     - no error
+     - 458,006
+     - 48 s
 
-In the failing trace a dump starts, core_rst_n falls, and the readout loads H0 in the rd cycle in which its
-synchronizer output rises. axis_tready stays low on H0 for as long as rd sees the reset, so no cycle can load the
-trailer. Once the reset has ended the readout sends H1 and waits for dump words, which only the next dump
-supplies. That dump's words then go out under the old headers, and its own packet waits in turn. A data word,
-or a word of an event packet, held for the whole reset leaves its packet open in the same way, which the model
-leaves out. The model passes when the readout holds the abort until the trailer is loaded
-(``abort := far_reset | o.cut`` in ``rd_edge``).
-
-Each model fails on a broken variant (``make -f model/murphi/Makefile model-broken``): without the forwarding
-compare a bin loses a count, and with the snapshot reloaded while requested rd reads a changing value.
+Each model fails on a broken variant (``make -f model/murphi/Makefile model-broken``, one thread, so that the
+shortest counterexample is reported): without the forwarding compare a bin loses a count, and with the snapshot
+reloaded while requested rd reads a changing value. The handshake model has two more. With the abort lasting only
+while the readout sees the reset, as in release 1.0, it fails "packet cut by a core reset ends aborted" (393,084
+states, 29 s): a dump starts, core_rst_n falls and the readout loads H0 in the rd cycle in which its synchronizer
+output rises. axis_tready stays low on H0 for as long as rd sees the reset, so no cycle can load the trailer, and
+once the reset has ended the readout sends H1 and waits for dump words that only the next dump supplies. With the
+abort held to the trailer but reads stopped only by the reset itself, the readout setting fails "record read only
+once written and not yet read or discarded" (141,962 states, 7 s): an event header held through the reset is
+taken after it, and the trailer loads in the same rd cycle as a record read from the pointer that the reset
+cleared, so the read pointer runs ahead of the write pointer and stale records follow.
 
 The models settled these rules, which the RTL has not yet been checked against by a bench case:
 
@@ -1395,3 +1421,6 @@ The models settled these rules, which the RTL has not yet been checked against b
   at H1, so no dump can start before core logic is reset.
 * A core reset delay of 5 cycles is the shortest that keeps acq_ready low while core logic is in reset, so 8
   leaves 3 cycles of margin.
+* The event read pointer that the readout clears when it sees a core reset reaches core within the reset delay
+  and can make an unread entry look free, so core may write over it. Every record written then is discarded when
+  core logic enters reset, and the readout reads no record before that, so none of them is sent.

@@ -19,7 +19,7 @@ ECO11_RUN = TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_S
   ECO_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO11_HOLD_MARGIN) \
   ECO_LEAD_MIN=$(ECO11_LEAD_MIN) ECO_LEAD_MAX=$(ECO11_LEAD_MAX)
 
-.PHONY: eco-src eco11-synth eco11 function-eco signoff-eco
+.PHONY: eco-src eco11-synth eco11 function-eco model-eco
 
 # the copy: 1.0's sources with the patch applied, and cases from its model
 eco-src: $(ECO11_SRC)/.patched
@@ -53,9 +53,9 @@ $(ECO11_WORK)/synth.txt: $(ECO11_RESULTS)/1_synth.odb eco/dump_netlist.tcl
 # cell functions from the slow corner's Liberty, one flavour
 ECO11_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)
 
-$(ECO11_WORK)/plan.tcl: $(ECO11_WORK)/routed.txt $(ECO11_WORK)/synth.txt eco/netlist_eco.py
+$(ECO11_WORK)/plan.tcl: $(ECO11_WORK)/routed.txt $(ECO11_WORK)/synth.txt eco/netlist_eco.py eco/changed_registers.txt
 	set -o pipefail; python3 eco/netlist_eco.py $(ECO11_WORK)/routed.txt $(ECO11_WORK)/synth.txt --plan $@.part \
-	  --liberty $(ECO11_LIBERTY) | tee $(ECO11_WORK)/plan.log
+	  --liberty $(ECO11_LIBERTY) --force eco/changed_registers.txt | tee $(ECO11_WORK)/plan.log
 	mv $@.part $@
 
 # new logic placed and stitched, repaired, then routed
@@ -80,3 +80,7 @@ eco11: flow-eco
 # function checks of the 1.1 design
 function-eco: eco-src
 	$(SIGNOFF) run $(ECO11_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco -j $(FLOW_THREADS)
+
+# protocol models of the 1.1 design, outside CI
+model-eco: eco-src
+	$(MAKE) -f $(ECO11_SRC)/model/murphi/Makefile model MODEL_BUILD=$(CURDIR)/build/model_eco

@@ -476,6 +476,7 @@ if { $::env(ECO_STEP) eq "change" } {
 
   # a removed flop leaves its chain joined around it
   set seeds {}
+  set outputs {}
   foreach name $removed_flops {
     set inst [find_inst $name]
     set scan_in [[$inst findITerm SI] getNet]
@@ -484,11 +485,7 @@ if { $::env(ECO_STEP) eq "change" } {
       $iterm disconnect
       $iterm connect $scan_in
     }
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        utl::error FLW 798 "Removed flop $name still drives [[$iterm getInst] getName]."
-      }
-    }
+    lappend outputs [$output getName]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { [$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [$net getFirstOutput] ne "NULL" } {
@@ -499,6 +496,16 @@ if { $::env(ECO_STEP) eq "change" } {
     puts "eco11: removed flop $name"
   }
   set swept [dict merge $swept [sweep_dead [lsort -unique $seeds]]]
+  foreach name $outputs {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] > 0 } {
+      utl::error FLW 798 "Net $name of a removed flop still has [llength [$net getITerms]] loads."
+    }
+    odb::dbNet_destroy $net
+  }
   puts "eco11: [dict size $swept] cells left without loads were removed"
   step_done change
 
@@ -598,7 +605,15 @@ if { $::env(ECO_STEP) eq "change" } {
   source $::env(FLOW_DIR)/hold_cells.tcl
   source $::env(FASTROUTE_TCL)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_start.rpt
+
+  # New nets get estimates from placement, and the SPEF read again gives every
+  # kept net its extracted parasitics back. Without the estimates the new
+  # nets had pin loads alone, and a new flop drove 35 loads at 455 ps slew.
   est::set_parasitics_src placement
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
   report_state changed
   repair_design -verbose
 

@@ -220,7 +220,8 @@ def main():
     parser.add_argument("--plan", required=True, help="change list for eco/eco.tcl")
     parser.add_argument("--prefix", default="eco11_")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
-    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--patterns", type=int, default=32768)
+    parser.add_argument("--force", help="registers to rebuild whatever the patterns say, one a line")
     parser.add_argument("--inserted", nargs="*", default=["scan_out["],
                         help="ports that scan insertion rewired, left as the layout has them")
     args = parser.parse_args()
@@ -274,11 +275,31 @@ def main():
     routed_sig = signatures.compute(routed)
     synth_sig = signatures.compute(synthesis)
 
+    # Nets whose routed logic reaches a flop that the patch removes go with
+    # it, even where the flop's value never matters.
+    routed_flops = {i for i in routed.insts if routed.kind(i) == "leaf"}
+    synth_leaves = {i for i in synthesis.insts if synthesis.kind(i) == "leaf"}
+    removed = sorted(i for i in routed_flops - synth_leaves if function_of(routed.insts[i]).startswith("SDF"))
+    tainted = set()
+    frontier = [routed.pins[i][p] for i in removed for p, d in routed.directions[i].items()
+                if d == "OUTPUT" and routed.pins[i][p] != "-"]
+    while frontier:
+        net = frontier.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for inst, pin in routed.loads.get(net, ()):
+            if inst == "<port>" or routed.kind(inst) == "leaf":
+                continue
+            for p, d in routed.directions[inst].items():
+                if d == "OUTPUT" and routed.pins[inst][p] != "-":
+                    frontier.append(routed.pins[inst][p])
+
     # a routed net for each value, driven by logic rather than a buffer where one is
     ranked = {}
     for net, value in routed_sig.items():
         driver = routed.driver.get(net)
-        if driver is None:
+        if driver is None or net in tainted:
             continue
         rank = 1 if driver[0] != "<port>" and routed.kind(driver[0]) == "buffer" else 0
         if value not in ranked or rank < ranked[value][0]:
@@ -297,10 +318,7 @@ def main():
             return synthesis.ports[pin][1]
         return synthesis.pins[inst].get(pin)
 
-    routed_flops = {i for i in routed.insts if routed.kind(i) == "leaf"}
-    synth_leaves = {i for i in synthesis.insts if synthesis.kind(i) == "leaf"}
     new_leaves = sorted(synth_leaves - routed_flops)
-    removed = sorted(i for i in routed_flops - synth_leaves if function_of(routed.insts[i]).startswith("SDF"))
     for inst in new_leaves:
         if not function_of(synthesis.insts[inst]).startswith("DFF"):
             sys.exit(f"error: new storage cell {inst} ({synthesis.insts[inst]}) is not a flop")
@@ -317,7 +335,35 @@ def main():
             changed.append(endpoint)
             continue
         old = routed_endpoint_net(endpoint)
-        if old in (None, "-") or routed_sig.get(old) != synth_sig.get(net):
+        if old in (None, "-") or old in tainted or routed_sig.get(old) != synth_sig.get(net):
+            changed.append(endpoint)
+
+    # Random patterns miss a change that needs many bits at once, such as the
+    # carry into a counter's upper bits, so every bit of a register that has
+    # one changed bit is rebuilt.
+    def word(endpoint):
+        return re.sub(r"\\\[\d+\\\]$", "", base(endpoint[0].replace("<synthesis>", ""))), endpoint[1]
+
+    # Registers that the equivalence check found changed where the patterns
+    # did not are listed in a file, and rebuilt with no reuse of routed logic.
+    forced_words = set()
+    if args.force:
+        for line in open(args.force):
+            line = line.split("#")[0].strip()
+            if line:
+                forced_words.add(re.sub(r"\[\d+\]$", "", line))
+    def plain_word(endpoint):
+        return word(endpoint)[0].replace("\\", "")
+    forced_words = {word(e) for e in synthesis.endpoints() if e[0] != "<port>" and plain_word(e) in forced_words}
+    for endpoint in synthesis.endpoints():
+        if word(endpoint) in forced_words and endpoint not in changed and synth_endpoint_net(endpoint) not in (None, "-"):
+            changed.append(endpoint)
+
+    changed_words = {word(e) for e in changed if e[0] != "<port>"}
+    for endpoint in synthesis.endpoints():
+        if endpoint in changed or endpoint[0] == "<port>" or word(endpoint) not in changed_words:
+            continue
+        if synth_endpoint_net(endpoint) not in (None, "-"):
             changed.append(endpoint)
 
     def flop_name(inst):
@@ -342,39 +388,48 @@ def main():
             new_nets.append(name)
         return name
 
-    def build(net):
-        """Routed net that carries the synthesis net's function."""
+    created_strict = {}
+
+    def build(net, strict=False):
+        """Routed net that carries the synthesis net's function. A strict build
+        reuses no routed logic, only registers, macros, ports and constants."""
         value = synth_sig[net]
-        if value in by_signature:
+        memo = created_strict if strict else created
+        if not strict and value in by_signature:
             return by_signature[value]
-        if net in created:
-            return created[net]
+        if net in memo:
+            return memo[net]
         driver = synthesis.driver.get(net)
         if driver is None or driver[0] == "<port>":
+            if value in by_signature:
+                return by_signature[value]
             sys.exit(f"error: synthesis net {net} has no routed equal and no cell to build it")
         inst, pin = driver
         kind = synthesis.kind(inst)
         if kind == "leaf":
             return leaf_net(inst, pin)
+        if kind in ("one", "zero") and value in by_signature:
+            return by_signature[value]
         inputs = [p for p, d in synthesis.directions[inst].items() if d == "INPUT"]
         if kind == "buffer":
-            result = build(synthesis.pins[inst][inputs[0]])
-            created[net] = result
+            result = build(synthesis.pins[inst][inputs[0]], strict)
+            memo[net] = result
             return result
-        name = f"{args.prefix}{inst.replace('<synthesis>', '').strip('_')}"
+        name = f"{args.prefix}{inst.replace('<synthesis>', '').strip('_')}{'_strict' if strict else ''}"
         out_net = f"{args.prefix}net_{len(new_nets)}"
-        created[net] = out_net
+        memo[net] = out_net
         new_nets.append(out_net)
         pins = {pin: out_net}
         for p in inputs:
-            pins[p] = build(synthesis.pins[inst][p])
+            pins[p] = build(synthesis.pins[inst][p], strict)
         new_cells.append((name, synthesis.insts[inst], pins))
-        by_signature[value] = out_net
+        if not strict:
+            by_signature[value] = out_net
         return out_net
 
     for endpoint in changed:
         inst, pin = endpoint
-        target = build(synth_endpoint_net(endpoint))
+        target = build(synth_endpoint_net(endpoint), strict=word(endpoint) in forced_words)
         connections.append((inst, pin, target))
 
     for inst in new_leaves:

@@ -4,6 +4,8 @@ import sys
 from PIL import Image, ImageDraw, ImageFont
 
 cells_file, png_file = sys.argv[1], sys.argv[2]
+# an earlier layout, whose changed and added cells are marked
+start_file = sys.argv[3] if len(sys.argv) > 3 else None
 scale = 4.0
 
 die = None
@@ -26,6 +28,19 @@ for line in open(cells_file):
     elif kind == "INST":
         name, master, master_type = fields[:3]
         cells.append((name.replace("\\", ""), master, master_type, [float(value) for value in fields[3:7]]))
+
+start_cells = None
+if start_file:
+    start_cells = {}
+    for line in open(start_file):
+        kind, *fields = line.split()
+        if kind == "INST":
+            start_cells[fields[0].replace("\\", "")] = fields[1]
+changed = [] if start_cells is None else [
+    (name, box) for name, master, master_type, box in cells
+    if master_type.startswith("CORE") and master_type not in ("CORE_SPACER", "CORE_WELLTAP")
+    and start_cells.get(name) != master]
+changed_colour = "#ff00c8"
 
 # units in data-flow order, by instance prefix
 # only flops keep their hierarchical names after flattening, so logic stays grey
@@ -149,6 +164,8 @@ blocked = f", {layers[0]} to {layers[-1]} blocked" if len(layers) > 1 else "".jo
 legend = [("heading", "flops by unit")]
 legend += [("block", label, colour) for label, colour, prefixes in units]
 legend += [("block", "logic, buffers, clock tree", logic_colour)]
+if start_cells is not None:
+    legend += [("block", f"added or changed by the ECO ({len(changed):,} cells)", changed_colour)]
 legend += [("heading", "floorplan")]
 legend += [("block", f"{count} x {master}", macro_colour) for master, count in sorted(masters.items())]
 legend += [("hatch", f"keep-out{blocked}"), ("text", f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um")]
@@ -214,6 +231,11 @@ for name, master, master_type, box in cells:
         if colour is None and name.startswith("u_"):
             unknown.add(name.split(".")[0])
         fill(box, colour or logic_colour)
+
+for name, box in changed:
+    left, top = to_image(box[0], box[3])
+    right, bottom = to_image(box[2], box[1])
+    draw.rectangle([round(left) - 1, round(top) - 1, round(right) + 1, round(bottom) + 1], fill=changed_colour)
 
 for box in keepouts:
     hatch(*to_image(box[0], box[3]), *to_image(box[2], box[1]), keepout_colour)
