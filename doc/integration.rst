@@ -8,11 +8,15 @@ reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT 
 shift mode, the netlist, the SPEF and the SDC of both modes. It checks every Liberty model against the block's own
 timing in the model's mode and corner.
 
-Figures are from run R6, a build of commit e2aee19 from a clean clone through the flow, the ECO and sign-off,
-recorded in runs/r6_closure.rst, and each table names its source. The ECO changed three macro clock buffers from
-LVT to RVT on the routed database and nothing else. R6 meets every target of the specification, and the release
-verdict is recorded in *kapok_trig release 1.0*. Ports, registers and transfers are given in *kapok_trig
-interface*, and the function behind them in *kapok_trig specification*.
+Release 1.1 is an ECO on release 1.0's routed layout (runs/r7_eco_1_1.rst): the slicer's carry, the readout's
+abort flag and the histogram's lane order, about 2,100 cells added and 1,400 removed, with the outline, the pins
+and their shapes, the power grid and the clock trees as 1.0 had them. The new flops hang on existing leaves, and
+one macro clock buffer changed its threshold flavour. ``make signoff``
+builds 1.0 and then the ECO, and ``build/views_1_1`` holds the 1.1 views, written by ``make views`` with
+``RESULTS`` set to the ECO's results and ``VIEWS_KEEPOUT_OPEN=1``. Figures are from run R6 (release 1.0, commit
+e2aee19, runs/r6_closure.rst) unless a table names run R7 (release 1.1). The sign-off and release verdicts of both
+are recorded in *kapok_trig releases*. Ports, registers and transfers are given in
+*kapok_trig interface*, and the function behind them in *kapok_trig specification*.
 
 Views
 -----
@@ -26,8 +30,8 @@ Views
    * - kapok_trig.gds
      - the routed layout after the ECO
    * - kapok_trig.lef
-     - the abstract. M1 to M9 are blocked over the whole outline, the keep-out included, and the supplies are pins
-       on the M9 straps
+     - the abstract. The supplies are pins on the M9 straps. In release 1.1 M1 to M7 are blocked over the outline
+       less the keep-out, and M8 and M9 over the whole outline; release 1.0's abstract blocks M1 to M9 everywhere
    * - kapok_trig_func_SS.lib, kapok_trig_func_TT.lib, kapok_trig_func_FF.lib
      - functional-mode timing models. They have no scan arcs, since this mode holds scan_mode and scan_en at 0
    * - kapok_trig_shift_SS.lib, kapok_trig_shift_TT.lib, kapok_trig_shift_FF.lib

@@ -1,5 +1,13 @@
-kapok_trig release 1.0
-======================
+kapok_trig releases
+===================
+
+Release 1.1
+-----------
+
+XXREL11
+
+Release 1.0
+-----------
 
 Release 1.0 of kapok_trig is the design of commit e2aee19: the RTL of the freeze (d11ac9b) with the flow, the
 ECO and the constraints of that commit. Its results come from run R6, one ``make signoff FLOW_THREADS=12`` in a
@@ -8,7 +16,7 @@ after e2aee19 change no file that the flow, the ECO or the views read. They add 
 measurement scripts and the worst-path script, and empty the pending list.
 
 Verdict
--------
+~~~~~~~
 
 ``signoff run signoff/kapok_trig.toml --release`` ran from the project's folder on R6's results (its build folder),
 with signoff/pending empty, from 04:24 to 05:20. It compared the lock and judged every check::
@@ -26,7 +34,7 @@ nothing failed any more. The rows were removed in commit 6f3d73d, and every proj
 (runs/r6_closure.rst).
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make signoff`` writes every deliverable into ``build/``. None of them is committed.
 
@@ -51,7 +59,7 @@ Deliverables
      - runs/hold_report.rst, written by ``make hold-report`` from R6's sign-off run
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 None. Every target of the specification is met in R6, and signoff/pending is empty.
 
@@ -61,7 +69,7 @@ Func setup at SS is +5.5 ps on bank 2's read-modify-write path, of which the ECO
 read clock cost 8.9 ps.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The readout does not close a packet whose word axis_tready holds for the whole of a core reset: no aborted
   trailer follows. The handshake model, made to follow the RTL's acknowledge at H1, finds it, so ``make model``
