@@ -12,8 +12,9 @@ Release 1.1 is an ECO on release 1.0's routed layout (runs/r7_eco_1_1.rst): the 
 abort flag and the histogram's lane order, about 2,100 cells added and 1,400 removed, with the outline, the pins
 and their shapes, the power grid and the clock trees as 1.0 had them. The new flops hang on existing leaves, and
 one macro clock buffer changed its threshold flavour. ``make signoff``
-builds 1.0 and then the ECO, and ``build/views_1_1`` holds the 1.1 views, written by ``make views`` with
-``RESULTS`` set to the ECO's results and ``VIEWS_KEEPOUT_OPEN=1``. Figures are from run R6 (release 1.0, commit
+builds 1.0 and then the ECO, and writes the 1.1 views into ``build/views_1_1`` with ``make views``, ``RESULTS``
+set to the ECO's results and ``VIEWS_KEEPOUT_OPEN=1``. The ECO's layout is not routed yet (run R7 stopped in
+detailed routing), so no 1.1 view has been written and the views below are release 1.0's. Figures are from run R6 (release 1.0, commit
 e2aee19, runs/r6_closure.rst) unless a table names run R7 (release 1.1). The sign-off and release verdicts of both
 are recorded in *kapok_trig releases*. Ports, registers and transfers are given in
 *kapok_trig interface*, and the function behind them in *kapok_trig specification*.

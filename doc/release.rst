@@ -4,7 +4,90 @@ kapok_trig releases
 Release 1.1
 -----------
 
-XXREL11
+Release 1.1 fixes three functional faults of 1.0 as an ECO on 1.0's routed layout. The RTL of 1.0 is frozen, so
+the changes to RTL, bench, model and cases are ``eco/release_1_1.patch``, which ``make eco-src`` applies to a copy
+in ``build/eco/src``. ``eco/eco.mk`` synthesizes the copy with 1.0's flow settings, finds the logic that changed
+(``eco/netlist_eco.py``), and ``eco/eco.tcl`` replaces it in 1.0's routed database, stitches the new flops into
+the chains, repairs and routes incrementally. ``signoff/kapok_trig_eco.toml`` judges the result with the same
+locked limits, a [frozen] table whose start is 1.0's final database, equivalence against the synthesis of the
+patched RTL, and goals on the cells added and moved and the nets rerouted. The results come from run R7
+(runs/r7_eco_1_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - fix
+     - change
+   * - slicer
+     - The slicer carries the count of the last bit that it took across words and decides a word's first bits
+       against it, so every unit interval gives one bit however the loop's correction moves the phase between
+       words. Core reset and the NCO load restart the carry, and invalid words hold it. It fits in the slicer's
+       two stages; widths, delays and latency are unchanged. 10 flops.
+   * - readout
+     - One abort flag, set while a packet is open and core is in reset and cleared when the aborted trailer
+       loads, stops record reads, dump FIFO reads and a new packet, and marks the trailer aborted. 1 flop, on
+       rd_clk.
+   * - histogram
+     - The lane order in each bank rotates by one with each word that is binned and reverses every eight words,
+       so drops fall evenly on the lanes that meet. Bank mapping, dump and reset lane slots are unchanged, and so
+       is every drop fraction. 4 flops.
+
+Verdict
+~~~~~~~
+
+Release 1.1 is not signed off, and ``signoff run signoff/kapok_trig_eco.toml --release`` was not run. Run R7
+took the ECO through the change list, placement, scan stitching, repair and global routing, but its detailed
+route of 4,851 nets was stopped after four iterations with 3,047 violations left (16,912, 4,852, 3,920, 3,047),
+because at that rate it would not have ended in the time set for the run. The global route had no overflow; the violations
+were left in the three clusters of new cells, where the kept wires split the tracks (runs/r7_eco_1_1.rst).
+signoff/pending lists the checks that need the routed database.
+
+What was run on release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - result
+   * - ``signoff run signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`` (commit f90f681)
+     - PASS: bench 12 runs in 27.7 s, 6,001.3 Mb/s decoded with 6 interpolators, trigger latency 12.2 cycles,
+       lines 99.56%, branches 99.53%, mutants 29 of 30 and 18 of 20
+   * - ``signoff run --only equiv,frozen`` on R7's changed database
+     - PASS: equivalent to the synthesis of the patched RTL; outline, pins and pin order unchanged; cells added
+       2,163, removed 1,427, resized 1, moved 0, nets rerouted 4,115
+   * - ``make model-eco``
+     - PASS: hist_bank, acq_handshake and its readout setting
+   * - ECO repair, flow view before routing
+     - setup +5.2 ps at SS (lockup latches left out), hold +26.5 ps (SS) and +8.4 ps (FF)
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The detailed route of the ECO, and with it every layout, timing, power and deck check of 1.1, the hold margin
+  of +5 ps at every corner, the setup of at least 1.0's +5.5 ps, the 1.1 views with the LEF open over the
+  keep-out, the scan shift simulation and the four-state simulation of the ECO's netlist.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Three mutants survive: the dump FIFO's empty compare, which the readout never meets at the specified clock
+  ratios, and the top bits of DROP_COUNT (bit 32) and LOST_RECORDS (bit 29), which need 2^32 drops or 2^29 lost
+  records.
+- The lane order reverses every eight words besides rotating, since rotation alone let lane i + 1 lose 7 of 8
+  meetings with lane i. Data that repeats in step with the 16-word turn can still skew the shares; the check
+  covers random data.
+- The slicer's whole-UI step between words is read from 4 phase bits, exact while the step from slot 31 to slot
+  0 stays within 7/16 UI, and its behind flag is one bit, which matters only below about 0.5 Gb/s with very large
+  corrections.
+- A packet whose payload was all sent but whose trailer had not loaded when the core reset was seen now ends
+  aborted, where 1.0 marked it complete.
+- Synthesis recodes the readout's state machine with two flops where 1.0 had four, so the ECO rebuilds 105 of
+  the readout's endpoints.
+- The ECO finds the changed logic by random simulation. The sign-off command's equivalence check found two
+  registers that it had rebuilt with a falsely matched net; ``eco/changed_registers.txt`` names them, and they are
+  rebuilt without reuse.
 
 Release 1.0
 -----------

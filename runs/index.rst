@@ -188,3 +188,23 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 0 (router), sign-off drc passes
      - 10,088.5 (standard cells)
      - r6_closure.rst
+   * - T1
+     - ECO of ``eco/`` on R6's routed database with a stand-in change of one flop, at 8 threads
+     - GDS; equivalence and frozen checks on the changed database
+     - 0.0 (flow view after the ECO, lockup latches)
+     - not measured
+     - -4.0 (FF, flow view after the ECO: a resized macro clock buffer)
+     - 0 (global route)
+     - 1,093, 286, 268, then 0 (router)
+     - 9 cells added, 16 resized, 12 moved
+     - t1_eco_method.rst
+   * - R7
+     - release 1.1: ECO of commit d976a72 on R6's routed database, at 12 threads
+     - change list, placement, scan, repair and global route; detailed route stopped after four iterations
+     - +5.2 (flow view before routing, SS)
+     - 0 (flow view)
+     - +8.4 (FF, flow view before routing)
+     - 0 (global route of the rerouted nets)
+     - 16,912, 4,852, 3,920, 3,047 (router, stopped)
+     - 2,163 cells added, 1,427 removed
+     - r7_eco_1_1.rst

@@ -12,16 +12,92 @@ held, and the histogram's drops that fell on the highest lanes.
 
 ![final layout](runs/images/layout_1_1.png)
 
-The picture shows release 1.1's routed design from run R7, with the cells that its ECO added or changed in
-magenta: the slicer's carry in the middle, the histogram's lane order above the bank row, and the readout's abort
-flag with the state decoding that changed with it at the east edge. The legend gives the colour of each unit's
-flops, the macros and the keep-out for the sample-clock PLL's loop filter; brackets outside the outline mark the
-pin groups on each edge and triangles the clock entry points. It is drawn from the final databases of 1.0 and
-1.1 by `scripts/dump_cells.tcl` and `scripts/layout_picture.py` (`make picture-eco`; `make picture` draws 1.0).
+The picture shows release 1.1's placed design from run R7, before its detailed route, with the cells that its
+ECO added or changed in magenta: the slicer's carry in the middle, the histogram's lane order above the bank row,
+and the readout's abort flag with the state decoding that changed with it at the east edge. Filler cells are not
+yet placed, so the gaps between rows show white. The legend gives the colour of each unit's flops, the macros and
+the keep-out for the sample-clock PLL's loop filter; brackets outside the outline mark the pin groups on each edge
+and triangles the clock entry points. It is drawn from R6's final database and R7's changed database by
+`scripts/dump_cells.tcl` and `scripts/layout_picture.py` (`make picture-eco` draws it from the final databases;
+`make picture` draws 1.0).
 
 ## Status
 
-XXSTATUS
+Release 1.0 (run R6, design of commit e2aee19) is signed off: `signoff run signoff/kapok_trig.toml --release`
+gave SIGNOFF PASS with 29 checks passed (doc/release.rst). Release 1.1 is not signed off. Its function is
+complete and checked, and its ECO is proven equivalent to the patched RTL on the placed database, but the ECO's
+detailed route did not converge in run R7 and was stopped after four iterations with 3,047 violations
+(runs/r7_eco_1_1.rst). signoff/pending lists every check of `signoff/kapok_trig_eco.toml` that needs the routed
+database.
+
+The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
+(24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
+specification's interpolator count), so the highest data rate is 6 Gb/s.
+
+Figures of 1.0 come from run R6: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
+`e2aee19` with an empty build folder and an empty HOME (runs/r6_closure.rst); runs/signoff.csv,
+runs/hold_report.rst and runs/r6_worst_paths.rst come from it. Figures of 1.1 come from run R7, the ECO of commit
+d976a72 on R6's routed database (runs/r7_eco_1_1.rst), and from the 1.1 function checks of commit f90f681
+(`signoff run signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`).
+
+| target | specification | 1.0, measured in R6 | 1.1, measured in R7 | source |
+|---|---|---|---|---|
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | 2,163 added and 1,427 removed by the ECO | sign-off size and frozen, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | +5.2 ps in the ECO's view before routing, not signed off | sign-off slack; ECO log |
+| hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | +26.5 ps (slow), +8.4 ps (fast) in the ECO's view before routing, both modes, not signed off | sign-off slack; ECO log |
+| hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | 11 hold buffers added | `make check-hold-buffers`, runs/hold_report.rst |
+| core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | tree unchanged; the new flops on existing leaves | `make check-clocks` |
+| macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | bank 2's write clock 6.3 ps after a flavour swap on extracted wires, the rest as R6 | `make check-clocks`; ECO log |
+| smp_clk insertion | 350 ps | 201.8 ps at SS | unchanged | `make check-clocks` |
+| slew | Liberty's 320 ps | 284.9 ps (SS), 259.7 ps (TT), 269.6 ps (FF) at the worst pin | not measured | sign-off electrical |
+| trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | 12.2 cycles | bench workload |
+| decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | 1,000.2 Mb/s | bench workload |
+| SLVT share | 25% of cells at most | 7.12% | not measured | `make check-vt` |
+| static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.5 mW | not measured | sign-off ir and power |
+| die area | 24,605 um2 at most (outline of the RTL freeze) | 24,604 um2 | 24,604 um2, outline, pins and pin order kept | sign-off goals and frozen |
+| starting utilization | 53% | 52.85% at R6's floorplan, 55.21% final | not measured | R6 floorplan log, `make check-keepout` |
+| keep-out | no cell, no signal wire | none on M1 to M7 | not measured | `make check-keepout` |
+
+Closed in 1.1:
+- The slicer's carry: zero slips on the model over all 64 data phases at 0 and +-200 ppm, at 1, 3 and 6 Gb/s and
+  both loop gain settings, against 1 to 3 phases at 0 ppm and every phase at 200 ppm in 1.0
+  (`model/slip_scan.py` in the patched copy). The bench's new slicer run checks every symbol count, decode error
+  count, frame and trigger against the model at the word boundary, at +-200 ppm, with the phase stepping back and
+  with the NCO loaded mid-stream; it fails on the 1.0 RTL and passes on 1.1.
+- The readout's abort flag: `make model-eco` passes, and the resets run holds axis_tready through core resets on
+  H0, H1, dump words and event records, with a second core reset and an rd reset while the abort is held; these
+  cases fail on 1.0 (the event cases send 130 to 144 stale records) and pass on 1.1.
+- The histogram's lane order: no lane's share of drops more than twice another's among the lanes that meet, at 1
+  to 6 Gb/s on the model (`model/hist_drops.py`) and in the bench's histogram run; the drop fractions are 1.0's
+  (doc/integration.rst, Histogram update drops).
+- Function checks of 1.1: bench 12 runs in 27.7 s, lines 99.56%, branches 99.53%, mutants 29 of 30 and 18 of 20.
+  Of 1.0's six survivors, the sixth bit slot, the shift-mode reset bypass and the sample total's segment carry
+  are now caught.
+- The ECO stage (`eco/`): equivalence with the synthesis of the patched RTL and the frozen outline, pins and pin
+  order pass on the changed database; cells moved 0; goals met there (2,163 added of 3,200, 4,115 nets rerouted of
+  12,000).
+- The LEF of 1.1 is written open on M1 to M7 over the keep-out (`VIEWS_KEEPOUT_OPEN=1`), and
+  `make check-lef-release` compares it with 1.0's: it fails on a pin moved by one track and passes on R6's
+  database written open. The integration notes say what the chip may put there.
+
+Open:
+- Release 1.1's detailed route (runs/r7_eco_1_1.rst). Its global route had no overflow, but the violations
+  stayed in the three clusters of new cells, where about 2,100 cells went into a routed block; the next run
+  reports the violations' kinds after the first iterations and rips up the kept wires in those clusters too. Until it routes, the sign-off of 1.1, its hold margin of +5 ps, its setup against 1.0's +5.5 ps, its
+  views and the project's own checks on its layout are not done.
+- Three mutants of 1.1 survive: the dump FIFO's empty compare (the readout never finds the FIFO empty at the
+  specified clock ratios) and two long counters' top bits (DROP_COUNT bit 32, LOST_RECORDS bit 29), which need
+  2^32 drops or 2^29 lost records.
+- The readout's state machine is recoded by synthesis in 1.1 with two flops where 1.0 had four, so the ECO
+  rebuilds 105 readout endpoints for a change of one flop and five gates.
+
+Known weak:
+- Release 1.0 keeps its own faults, listed in doc/release.rst: the slicer's slips, the open packet after a core
+  reset with the stream held (`make model` fails on 1.0), and the lane bias. Its shift hold at FF is +4.8 ps at
+  axis_tdata[41], under the +5 ps aim, and its func setup +5.5 ps on bank 2's read-modify-write path.
+- The ECO finds changed logic by random simulation of both netlists; two registers that it missed were found by
+  the sign-off command's equivalence check and are rebuilt by name (`eco/changed_registers.txt`).
+- Every macro timing and power figure is an estimate: the kit's SRAM views are typical only, with a 10% derate.
 
 ## Layout of the repository
 
