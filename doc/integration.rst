@@ -991,7 +991,7 @@ reference model drops 63.9% in the bench's workload case at 6 Gb/s. While the da
 the lanes keep these phases, so the histogram fills only a strip of the eye, 16 of the 64 phase columns in the
 workload case.
 
-The figures below come from ``python3 model/hist_drops.py``, with levels at 0x40 and 0xC0, the threshold at 0x80,
+The figures below come from ``python3 model/hist_drops.py`` in the patched copy (``make eco-src``), with levels at 0x40 and 0xC0, the threshold at 0x80,
 0.08 UI peak jitter and an open-loop NCO at the exact rate, over 64 data phases of 250 words each. The random
 pattern is random bytes in 8b/10b, the clock-like pattern is D21.5 with a K28.5 in every 16 symbols, and the long
 runs are repeated K28.7 (runs of five). The last three columns give, for the random pattern and the lane order of

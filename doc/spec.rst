@@ -540,7 +540,7 @@ Both settings hold lock at every offset. The standard deviation of the phase err
 repeated where a bit centre falls at a word boundary, since the slicer carries the interval of its last bit
 across words (see `Slicer`_). With a frequency offset the word boundary passes a bit centre every
 1 / (offset x rate) words, which is 833 words at 6 Gb/s and 200 ppm, and at 0 ppm it stays at one data phase.
-``python3 model/slip_scan.py`` counts slips over all 64 static data phases at 0, +200 and -200 ppm, at 1, 3 and
+``python3 model/slip_scan.py`` in the patched copy (``make eco-src``) counts slips over all 64 static data phases at 0, +200 and -200 ppm, at 1, 3 and
 6 Gb/s with both settings, over 3,000 words at 0 ppm and three passes of the boundary otherwise, and finds none.
 The release 1.0 slicer slipped on 1 to 3 of the 64 phases at 0 ppm, one of them 225 times in 3,000 words at 6 Gb/s,
 and on nearly every phase with an offset. The workload run of the bench decodes 6,001.3 Mb/s at 6 Gb/s with the
