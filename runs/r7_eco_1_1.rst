@@ -114,7 +114,8 @@ global route of every net, and it needed extra iterations to remove overflow. Th
 tracks in the three clusters of new cells, where about 2,100 cells went into gaps of a routed block, and the
 detailed router must rip up kept nets there to fit the new ones. Iteration 3 used about 3.3 cores of 12, so the
 violations left were in a few regions. Their kinds were not seen, since the router writes its report only at
-the end.
+the end. A second route of the same database at 8 threads, meant to stop after two iterations with its report,
+repeated iteration 0 exactly (16,912 violations) and was stopped in iteration 1 for want of time.
 
 A global route of every net on the changed database, with all 68,596 wires destroyed, had no overflow at
 25.01% of the resources (R6's own: 23.71%) and took 29 s::

@@ -76,6 +76,8 @@ Closed in 1.1:
 - The ECO stage (`eco/`): equivalence with the synthesis of the patched RTL and the frozen outline, pins and pin
   order pass on the changed database; cells moved 0; goals met there (2,163 added of 3,200, 4,115 nets rerouted of
   12,000).
+- `.ci/run` from a clean clone of commit f90f681 with an empty HOME passed in 32 minutes: the function checks of
+  both releases and the flow through global placement with the early sign-off run and the floorplan check.
 - The LEF of 1.1 is written open on M1 to M7 over the keep-out (`VIEWS_KEEPOUT_OPEN=1`), and
   `make check-lef-release` compares it with 1.0's: it fails on a pin moved by one track and passes on R6's
   database written open. The integration notes say what the chip may put there.
