@@ -38,10 +38,14 @@ Verdict
 
 Release 1.1 is not signed off, and ``signoff run signoff/kapok_trig_eco.toml --release`` was not run. Run R7
 took the ECO through the change list, placement, scan stitching, repair and global routing, but its detailed
-route of 4,851 nets was stopped after four iterations with 3,047 violations left (16,912, 4,852, 3,920, 3,047),
-because at that rate it would not have ended in the time set for the run. The global route had no overflow; the violations
-were left in the three clusters of new cells, where the kept wires split the tracks (runs/r7_eco_1_1.rst).
-signoff/pending lists the checks that need the routed database.
+route of 4,851 nets was stopped after four iterations with 3,047 violations left (runs/r7_eco_1_1.rst). Run R8
+found the cause in the router's reports: the new cells packed a strip above the bank row, which R6 had kept at
+0.40 to 0.58 density for the bank nets, to 0.85 to 0.95. With three free sites beside each new cell and the kept
+nets through the clusters routed again with them, the detailed route ended with 0 violations after 28
+iterations (runs/r8_eco_route.rst). On that routed database the sign-off command's frozen and LVS checks
+passed. Its setup in the flow's extracted view was -117.3 ps at SS, since the route took detours in the
+clusters; a repair on the routed database brought it to +5.5 ps (R8c), and the nets that it changed are routed
+again. signoff/pending lists the checks that have not judged 1.1's final database.
 
 What was run on release 1.1:
 
@@ -59,14 +63,23 @@ What was run on release 1.1:
        2,163, removed 1,427, resized 1, moved 0, nets rerouted 4,115
    * - ``make model-eco``
      - PASS: hist_bank, acq_handshake and its readout setting
-   * - ECO repair, flow view before routing
+   * - ECO repair, flow view before routing (R7)
      - setup +5.2 ps at SS (lockup latches left out), hold +26.5 ps (SS) and +8.4 ps (FF)
+   * - ``signoff run --only equiv,frozen`` on R8b's changed database
+     - PASS: cells added 2,171, removed 1,426, resized 11, moved 9, nets rerouted 9,994
+   * - R8b's detailed route
+     - 0 violations after 28 iterations, 158 minutes at 12 threads; no antenna violation
+   * - ``signoff run signoff/kapok_trig_eco.toml --only frozen,drc,lvs,antenna,routing`` on R8b's routed database
+     - frozen PASS, lvs PASS, antenna not applicable (see runs/r8_eco_route.rst for drc and routing)
+   * - flow view on R8b's routed database, every net extracted
+     - setup -117.3 ps at SS on 82 endpoints, 51 slew or load misses; after the repair on the routed database
+       (R8c) +5.5 ps, hold +25.1 ps (SS) and +8.1 ps (FF)
 
 Listed misses
 ~~~~~~~~~~~~~
 
-- The detailed route of the ECO, and with it every layout, timing, power and deck check of 1.1, the hold margin
-  of +5 ps at every corner, the setup of at least 1.0's +5.5 ps, the 1.1 views with the LEF open over the
+- The release run of 1.1 on its final database, and with it every timing, power and deck check of 1.1, the hold
+  margin of +5 ps at every corner, the setup of at least 1.0's +5.5 ps, the 1.1 views with the LEF open over the
   keep-out, the scan shift simulation and the four-state simulation of the ECO's netlist.
 
 Known weaknesses
@@ -85,6 +98,8 @@ Known weaknesses
   aborted, where 1.0 marked it complete.
 - Synthesis recodes the readout's state machine with two flops where 1.0 had four, so the ECO rebuilds 105 of
   the readout's endpoints.
+- The ECO's detailed route takes 158 minutes at 12 threads: every iteration of the router covers the whole die,
+  however few nets changed, and the last violations sat at the mouth of the channel between banks 2 and 3.
 - The ECO finds the changed logic by random simulation. The sign-off command's equivalence check found two
   registers that it had rebuilt with a falsely matched net; ``eco/changed_registers.txt`` names them, and they are
   rebuilt without reuse.

@@ -13,11 +13,20 @@ ECO11_SETUP_MARGIN ?= 5
 ECO11_HOLD_MARGIN ?= 8
 ECO11_LEAD_MIN ?= 2
 ECO11_LEAD_MAX ?= 18
+# free sites on either side of a new cell, and the rip-up around the clusters
+# of new cells: squares of this size with at least this many new or resized
+# cells, and their neighbours (runs/r8_eco_route.rst)
+ECO11_PAD_SITES ?= 3
+ECO11_RIPUP_BIN_UM ?= 5
+ECO11_RIPUP_CELLS ?= 30
+# free sites beside the cells that the repair on the routed database adds
+ECO11_POST_PAD_SITES ?= 1
 
 ECO11_RUN = TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
   ECO_DIR=$(CURDIR)/eco ECO_SOURCE=$(ECO_RESULTS) ECO_PLAN=$(CURDIR)/$(ECO11_WORK)/plan.tcl \
   ECO_SETUP_MARGIN=$(ECO11_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO11_HOLD_MARGIN) \
-  ECO_LEAD_MIN=$(ECO11_LEAD_MIN) ECO_LEAD_MAX=$(ECO11_LEAD_MAX)
+  ECO_LEAD_MIN=$(ECO11_LEAD_MIN) ECO_LEAD_MAX=$(ECO11_LEAD_MAX) ECO_PAD_SITES=$(ECO11_PAD_SITES) \
+  ECO_RIPUP_BIN_UM=$(ECO11_RIPUP_BIN_UM) ECO_RIPUP_CELLS=$(ECO11_RIPUP_CELLS)
 
 .PHONY: eco-src eco11-synth eco11 function-eco model-eco
 
@@ -63,8 +72,21 @@ $(ECO11_RESULTS)/6_0_eco11_change.odb: $(ECO11_WORK)/plan.tcl $(ECO_RESULTS)/6_f
   $(ECO_RESULTS)/6_final.spef eco/eco.tcl eco/macro_clocks.tcl
 	$(ECO11_RUN) ECO_STEP=change RUN_LOG_NAME_STEM=6_0_eco11_change || { rm -f $@; exit 1; }
 
-$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_change.odb
-	$(ECO11_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_0_eco11_route || { rm -f $@; exit 1; }
+$(ECO11_RESULTS)/6_0_eco11_routed.odb: $(ECO11_RESULTS)/6_0_eco11_change.odb
+	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_change.odb ECO_ROUTE_OUT=6_0_eco11_routed.odb \
+	  RUN_LOG_NAME_STEM=6_0_eco11_route || { rm -f $@; exit 1; }
+
+# repair on the routed and extracted database, then the changed nets routed
+$(ECO11_RESULTS)/6_0_eco11_routed.spef: $(ECO11_RESULTS)/6_0_eco11_routed.odb
+	$(ECO11_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=6_0_eco11_extract || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_0_eco11_post.odb: $(ECO11_RESULTS)/6_0_eco11_routed.spef
+	$(ECO11_RUN) ECO_STEP=post ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post \
+	  || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post.odb
+	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post.odb ECO_ROUTE_OUT=6_1_fill.odb \
+	  RUN_LOG_NAME_STEM=6_0_eco11_post_route || { rm -f $@; exit 1; }
 
 # final report, netlist, parasitics and GDS, then the timing after the ECO
 $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
@@ -72,7 +94,7 @@ $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
-	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log) $@
+	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log) $@
 
 eco11: flow-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO11_LOGS)/6_0_eco_report.log

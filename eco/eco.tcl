@@ -289,17 +289,26 @@ proc seed_places { insts } {
   }
 }
 
-# only the given cells move
+# only the given cells move, each with ECO_PAD_SITES free sites on either side
 proc legalize_only { names } {
   set block [ord::get_db_block]
   set locked {}
+  set pad $::env(ECO_PAD_SITES)
   foreach inst [$block getInsts] {
     if { ![dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif { [dict exists $names [$inst getName]] } {
+      dpl::set_padding_inst $inst $pad $pad
     }
   }
   detailed_placement
+  dict for {name -} $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -383,6 +392,63 @@ proc nets_over_pins { changed skip } {
       dict set found [$net getName] 1
     }
   }
+  return $found
+}
+
+# Nets with wiring in the squares of ECO_RIPUP_BIN_UM that hold at least
+# ECO_RIPUP_CELLS new or resized cells, or in the squares next to them. Clock
+# nets are left as the tree routed them.
+proc nets_in_clusters { changed skip } {
+  set block [ord::get_db_block]
+  set bin [expr { round($::env(ECO_RIPUP_BIN_UM) * [$block getDbUnitsPerMicron]) }]
+  set counts {}
+  dict for {name -} $changed {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    lassign [centre $inst] x y
+    dict incr counts [expr { $x / $bin }],[expr { $y / $bin }]
+  }
+  set hot {}
+  dict for {square count} $counts {
+    if { $count < $::env(ECO_RIPUP_CELLS) } {
+      continue
+    }
+    lassign [split $square ,] i j
+    for {set di -1} {$di <= 1} {incr di} {
+      for {set dj -1} {$dj <= 1} {incr dj} {
+        dict set hot [expr { $i + $di }],[expr { $j + $dj }] 1
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK" \
+      || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    set hit 0
+    $paths begin [$net getWire]
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        for {set i [expr { [$shape xMin] / $bin }]} {!$hit && $i <= [$shape xMax] / $bin} {incr i} {
+          for {set j [expr { [$shape yMin] / $bin }]} {!$hit && $j <= [$shape yMax] / $bin} {incr j} {
+            set hit [dict exists $hot $i,$j]
+          }
+        }
+      }
+    }
+    if { $hit } {
+      dict set found [$net getName] 1
+    }
+  }
+  puts "eco11: [dict size $hot] squares of $::env(ECO_RIPUP_BIN_UM) um around the ECO's clusters,\
+ [dict size $found] kept nets with wiring in them"
   return $found
 }
 
@@ -644,6 +710,8 @@ if { $::env(ECO_STEP) eq "change" } {
   }
   set crossing [nets_over_pins $changed $rerouted]
   set rerouted [dict merge $rerouted $crossing]
+  set clustered [nets_in_clusters $changed $rerouted]
+  set rerouted [dict merge $rerouted $clustered]
   dict for {name -} $rerouted {
     set wire [[$block findNet $name] getWire]
     if { $wire ne "NULL" } {
@@ -675,16 +743,99 @@ if { $::env(ECO_STEP) eq "change" } {
     }
   }
   puts "eco11: cells added $added, removed $gone, resized $resized, moved $moved;\
- [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over changed pins"
+ [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over changed pins,\
+ [dict size $clustered] kept nets through the clusters"
   write_db $::env(RESULTS_DIR)/6_0_eco11_change.odb
   step_done write
+} elseif { $::env(ECO_STEP) eq "extract" } {
+  # Extraction in a session of its own, whose database is not written: OpenRCX
+  # rewrites the nets' wiring in the database that it extracts, and a route of
+  # such a database met over a million violations in its first iteration.
+  read_db $::env(RESULTS_DIR)/6_0_eco11_routed.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco11_routed.spef
+  step_done extract
+} elseif { $::env(ECO_STEP) eq "post" } {
+  # Repair on the routed database, with every net extracted: the detailed
+  # route of the clusters took detours that the placement's estimate did not
+  # have. Only nets whose pins change, and kept nets with M1 or M2 wiring over
+  # a changed cell's pins, are routed again.
+  load_timing $::env(RESULTS_DIR)/6_0_eco11_routed.odb ""
+  set block [ord::get_db_block]
+  step_done load
+  remove_fillers
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  est::set_parasitics_src placement
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco11_routed.spef
+  }
+  report_state routed
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_DIR)/hold_cells.tcl
+  repair_design -verbose
+  set_false_path -setup -to [get_pins scan_lockup_*/D]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  report_state repaired
+  step_done repair
+
+  set masters_after [cell_masters]
+  set changed {}
+  dict for {name entry} $masters_after {
+    if { ![dict exists $masters_before $name] || [lindex [dict get $masters_before $name] 0] ne [lindex $entry 0] } {
+      dict set changed $name 1
+    }
+  }
+  set ::env(ECO_PAD_SITES) $::env(ECO_POST_PAD_SITES)
+  legalize_only $changed
+  set masters_after [cell_masters]
+  set rerouted {}
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      dict set rerouted $name 1
+    }
+  }
+  set crossing [nets_over_pins $changed $rerouted]
+  set rerouted [dict merge $rerouted $crossing]
+  dict for {name -} $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_post.rpt
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name entry} $masters_after {
+    if { ![dict exists $masters_before $name] } {
+      incr added
+    } else {
+      lassign [dict get $masters_before $name] master location
+      if { $master ne [lindex $entry 0] } {
+        incr resized
+      }
+      if { $location ne [lindex $entry 1] } {
+        incr moved
+      }
+    }
+  }
+  puts "eco11: post-route repair: cells added $added, resized $resized, moved $moved;\
+ [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over changed pins"
+  write_db $::env(RESULTS_DIR)/6_0_eco11_post.odb
+  step_done write
 } elseif { $::env(ECO_STEP) eq "route" } {
-  read_db $::env(RESULTS_DIR)/6_0_eco11_change.odb
+  read_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_IN)
   set block [ord::get_db_block]
   step_done load
 
+  # a report after every iteration shows where and of what kind the violations are
   set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco11_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1]
+    -verbose 1 -drc_report_iter_step 1]
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route {*}$arguments } message] } {
       break
@@ -725,8 +876,8 @@ if { $::env(ECO_STEP) eq "change" } {
     utl::error FLW 804 "$overlaps placement violations after filler placement."
   }
   global_connect
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)
   step_done finish
 } else {
-  utl::error FLW 790 "ECO_STEP is $::env(ECO_STEP), not change or route."
+  utl::error FLW 790 "ECO_STEP is $::env(ECO_STEP), not change, route, extract or post."
 }

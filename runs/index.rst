@@ -208,3 +208,15 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 16,912, 4,852, 3,920, 3,047 (router, stopped)
      - 2,163 cells added, 1,427 removed
      - r7_eco_1_1.rst
+   * - R8
+     - release 1.1: ECO on R6's routed database with R7's change list, new cells spread (three free sites) and
+       the kept nets through their clusters routed again (R8b), then a repair on the routed database (R8c), at
+       12 threads
+     - routed database (R8b); repair and route of the changed nets (R8c)
+     - -117.3 (flow view, R8b routed, SS); +5.5 after the repair (R8c)
+     - 0 (flow view after the repair)
+     - +8.1 (FF, flow view after the repair)
+     - 0 (global route)
+     - R8a: 19,320, 4,709, stopped; R8b: 17,472, 2,891, 1,938, 494 ... 0 after 28 iterations
+     - 2,171 cells added, 1,426 removed, 11 resized, 9 moved; nets rerouted 9,994 before routing
+     - r8_eco_route.rst

@@ -12,23 +12,27 @@ held, and the histogram's drops that fell on the highest lanes.
 
 ![final layout](runs/images/layout_1_1.png)
 
-The picture shows release 1.1's placed design from run R7, before its detailed route, with the cells that its
-ECO added or changed in magenta: the slicer's carry in the middle, the histogram's lane order above the bank row,
-and the readout's abort flag with the state decoding that changed with it at the east edge. Filler cells are not
-yet placed, so the gaps between rows show white. The legend gives the colour of each unit's flops, the macros and
-the keep-out for the sample-clock PLL's loop filter; brackets outside the outline mark the pin groups on each edge
-and triangles the clock entry points. It is drawn from R6's final database and R7's changed database by
-`scripts/dump_cells.tcl` and `scripts/layout_picture.py` (`make picture-eco` draws it from the final databases;
-`make picture` draws 1.0).
+The picture shows release 1.1's routed design from run R8 (R8b's routed database, before the repair on the
+routed database, which added 11 cells), with the cells that its ECO added or changed in magenta: the slicer's
+carry in the middle, the histogram's lane order above the bank row, and the readout's abort flag with the state
+decoding that changed with it at the east edge. The new cells stand with three free sites beside each, so the
+clusters are wider than R7's. Filler cells are left out of the drawing, so the gaps between cells show white.
+The legend gives the colour of each unit's flops, the macros and the keep-out for the sample-clock PLL's loop
+filter; brackets outside the outline mark the pin groups on each edge and triangles the clock entry points. It
+is drawn from R6's final database and R8b's routed database by `scripts/dump_cells.tcl` and
+`scripts/layout_picture.py` (`make picture-eco` draws it from the final databases; `make picture` draws 1.0).
 
 ## Status
 
 Release 1.0 (run R6, design of commit e2aee19) is signed off: `signoff run signoff/kapok_trig.toml --release`
 gave SIGNOFF PASS with 29 checks passed (doc/release.rst). Release 1.1 is not signed off. Its function is
-complete and checked, and its ECO is proven equivalent to the patched RTL on the placed database, but the ECO's
-detailed route did not converge in run R7 and was stopped after four iterations with 3,047 violations
-(runs/r7_eco_1_1.rst). signoff/pending lists every check of `signoff/kapok_trig_eco.toml` that needs the routed
-database.
+complete and checked, and its ECO now routes: in run R8 the detailed route of the changed database ended with 0
+violations after 28 iterations, once the new cells had three free sites beside each and the kept nets through
+their clusters were routed again with them (runs/r8_eco_route.rst). On that routed database the sign-off
+command's frozen and LVS checks passed. Setup then read -117.3 ps at SS in the flow's extracted view, since the
+route took detours in the clusters; a repair step on the routed database (R8c) brought it to +5.5 ps and its
+nets are routed again. `signoff run signoff/kapok_trig_eco.toml --release` has not been run on the result.
+signoff/pending lists the checks of `signoff/kapok_trig_eco.toml` that have not judged 1.1's final database.
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
 (24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
@@ -36,18 +40,19 @@ specification's interpolator count), so the highest data rate is 6 Gb/s.
 
 Figures of 1.0 come from run R6: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
 `e2aee19` with an empty build folder and an empty HOME (runs/r6_closure.rst); runs/signoff.csv,
-runs/hold_report.rst and runs/r6_worst_paths.rst come from it. Figures of 1.1 come from run R7, the ECO of commit
-d976a72 on R6's routed database (runs/r7_eco_1_1.rst), and from the 1.1 function checks of commit f90f681
-(`signoff run signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`).
+runs/hold_report.rst and runs/r6_worst_paths.rst come from it. Figures of 1.1 come from run R8, the ECO of this
+commit's `eco/` on R6's routed database with R7's change list (runs/r8_eco_route.rst), from R7
+(runs/r7_eco_1_1.rst), and from the 1.1 function checks of commit f90f681 (`signoff run
+signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`).
 
-| target | specification | 1.0, measured in R6 | 1.1, measured in R7 | source |
+| target | specification | 1.0, measured in R6 | 1.1, measured in R7 and R8 | source |
 |---|---|---|---|---|
-| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | 2,163 added and 1,427 removed by the ECO | sign-off size and frozen, `make check-vt` |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | +5.2 ps in the ECO's view before routing, not signed off | sign-off slack; ECO log |
-| hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | +26.5 ps (slow), +8.4 ps (fast) in the ECO's view before routing, both modes, not signed off | sign-off slack; ECO log |
-| hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | 11 hold buffers added | `make check-hold-buffers`, runs/hold_report.rst |
+| cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | R8b: 2,171 added, 1,426 removed, 11 resized, 9 moved (sign-off frozen on the changed database) | sign-off size and frozen, `make check-vt` |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | R8b routed: -117.3 ps in the flow's extracted view; +5.5 ps after the repair on the routed database (R8c), not signed off | sign-off slack; ECO log |
+| hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | R8c: +25.1 ps (slow), +8.1 ps (fast) in the flow's extracted view after the repair on the routed database, both modes, not signed off | sign-off slack; ECO log |
+| hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | R7: 11 hold buffers added; R8c: 2 more | `make check-hold-buffers`, runs/hold_report.rst |
 | core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | tree unchanged; the new flops on existing leaves | `make check-clocks` |
-| macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | bank 2's write clock 6.3 ps after a flavour swap on extracted wires, the rest as R6 | `make check-clocks`; ECO log |
+| macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | R8b routed: 3.0 to 16.2 ps on all 18 pins in the flow's view; bank 2's write clock 6.5 ps after a flavour swap | `make check-clocks`; ECO log |
 | smp_clk insertion | 350 ps | 201.8 ps at SS | unchanged | `make check-clocks` |
 | slew | Liberty's 320 ps | 284.9 ps (SS), 259.7 ps (TT), 269.6 ps (FF) at the worst pin | not measured | sign-off electrical |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | 12.2 cycles | bench workload |
@@ -83,10 +88,12 @@ Closed in 1.1:
   database written open. The integration notes say what the chip may put there.
 
 Open:
-- Release 1.1's detailed route (runs/r7_eco_1_1.rst). Its global route had no overflow, but the violations
-  stayed in the three clusters of new cells, where about 2,100 cells went into a routed block; the next run
-  reports the violations' kinds after the first iterations and rips up the kept wires in those clusters too. Until it routes, the sign-off of 1.1, its hold margin of +5 ps, its setup against 1.0's +5.5 ps, its
-  views and the project's own checks on its layout are not done.
+- The sign-off of release 1.1. R8's detailed route converged (runs/r8_eco_route.rst), and the sign-off command
+  passed frozen and LVS on R8b's routed database; the repair on the routed database (R8c) and its route are the
+  last ECO steps, and the release run of `signoff/kapok_trig_eco.toml`, the hold margin of +5 ps at every
+  corner, the views and the project's own checks on 1.1's final layout were not run.
+- R8's change step ran at 2 threads beside a route and its routes at 12; `make signoff` runs every step at
+  FLOW_THREADS, and a run of the change step at 12 threads has not been compared with it.
 - Three mutants of 1.1 survive: the dump FIFO's empty compare (the readout never finds the FIFO empty at the
   specified clock ratios) and two long counters' top bits (DROP_COUNT bit 32, LOST_RECORDS bit 29), which need
   2^32 drops or 2^29 lost records.
