@@ -162,3 +162,14 @@ on R8b's ``6_final.odb`` and ``6_final.gds`` (the report step's), beside the rep
    PASS  frozen       3 of 3 items passed, 297 s
    PASS  lvs          7 of 7 items passed, 396 s
    PASS  routing      6 of 6 items passed, 1493 s
+   PASS  drc          3 of 3 items passed, 2277 s
+
+with router_violations 0, drc_violations 0, cells_added 2,171, cells_removed 1,426, cells_resized 11,
+cells_moved 9 and nets_rerouted 11,012 (goal 12,000; the router had rerouted 1,018 kept nets beyond those
+destroyed), wire length 435,182 um and 822,631 vias.
+
+The project's own checks on the same database (``make check-clocks check-vt check-keepout
+RESULTS=.../eco11``, R8b's ``6_final.odb`` and ``6_final.spef``) passed: core_clk insertion 339.4 ps and skew
+40.2 ps at SS (limits 350 and 80; R6: 332.5 and 42.8), smp_clk 202.2 ps, every macro clock 3.0 to 16.2 ps ahead
+of its launching flops, SLVT 7.31% of 73,266 cells, utilization 55.56%, no cell or signal wire in the
+keep-out. ``make check-hold-buffers`` reads the sign-off command's timing, which was not run on 1.1.

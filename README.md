@@ -29,7 +29,7 @@ gave SIGNOFF PASS with 29 checks passed (doc/release.rst). Release 1.1 is not si
 complete and checked, and its ECO now routes: in run R8 the detailed route of the changed database ended with 0
 violations after 28 iterations, once the new cells had three free sites beside each and the kept nets through
 their clusters were routed again with them (runs/r8_eco_route.rst). On that routed database the sign-off
-command's frozen and LVS checks passed. Setup then read -117.3 ps at SS in the flow's extracted view, since the
+command's frozen, LVS, routing and DRC checks passed. Setup then read -117.3 ps at SS in the flow's extracted view, since the
 route took detours in the clusters; a repair step on the routed database (R8c) brought it to +5.5 ps and its
 nets are routed again. `signoff run signoff/kapok_trig_eco.toml --release` has not been run on the result.
 signoff/pending lists the checks of `signoff/kapok_trig_eco.toml` that have not judged 1.1's final database.
@@ -51,17 +51,17 @@ signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`).
 | setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | R8b routed: -117.3 ps in the flow's extracted view; +5.5 ps after the repair on the routed database (R8c), not signed off | sign-off slack; ECO log |
 | hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | R8c: +25.1 ps (slow), +8.1 ps (fast) in the flow's extracted view after the repair on the routed database, both modes, not signed off | sign-off slack; ECO log |
 | hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | R7: 11 hold buffers added; R8c: 2 more | `make check-hold-buffers`, runs/hold_report.rst |
-| core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | tree unchanged; the new flops on existing leaves | `make check-clocks` |
+| core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | R8b routed: 339.4 ps, 40.2 ps at SS; the new flops on existing leaves | `make check-clocks` |
 | macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | R8b routed: 3.0 to 16.2 ps on all 18 pins in the flow's view; bank 2's write clock 6.5 ps after a flavour swap | `make check-clocks`; ECO log |
-| smp_clk insertion | 350 ps | 201.8 ps at SS | unchanged | `make check-clocks` |
+| smp_clk insertion | 350 ps | 201.8 ps at SS | R8b routed: 202.2 ps at SS | `make check-clocks` |
 | slew | Liberty's 320 ps | 284.9 ps (SS), 259.7 ps (TT), 269.6 ps (FF) at the worst pin | not measured | sign-off electrical |
 | trigger latency | 16 core cycles at most | 12.2 cycles, largest seen | 12.2 cycles | bench workload |
 | decoded line rate per interpolator | 990 Mb/s at least | 1,000.2 Mb/s (6,001.3 Mb/s with 6) | 1,000.2 Mb/s | bench workload |
-| SLVT share | 25% of cells at most | 7.12% | not measured | `make check-vt` |
+| SLVT share | 25% of cells at most | 7.12% | R8b routed: 7.31% | `make check-vt` |
 | static IR drop | 3% per rail | 1.72% VDD, 1.99% VSS, at 86.5 mW | not measured | sign-off ir and power |
 | die area | 24,605 um2 at most (outline of the RTL freeze) | 24,604 um2 | 24,604 um2, outline, pins and pin order kept | sign-off goals and frozen |
-| starting utilization | 53% | 52.85% at R6's floorplan, 55.21% final | not measured | R6 floorplan log, `make check-keepout` |
-| keep-out | no cell, no signal wire | none on M1 to M7 | not measured | `make check-keepout` |
+| starting utilization | 53% | 52.85% at R6's floorplan, 55.21% final | R8b routed: 55.56% | R6 floorplan log, `make check-keepout` |
+| keep-out | no cell, no signal wire | none on M1 to M7 | R8b routed: none on M1 to M7 | `make check-keepout` |
 
 Closed in 1.1:
 - The slicer's carry: zero slips on the model over all 64 data phases at 0 and +-200 ppm, at 1, 3 and 6 Gb/s and
@@ -79,8 +79,9 @@ Closed in 1.1:
   Of 1.0's six survivors, the sixth bit slot, the shift-mode reset bypass and the sample total's segment carry
   are now caught.
 - The ECO stage (`eco/`): equivalence with the synthesis of the patched RTL and the frozen outline, pins and pin
-  order pass on the changed database; cells moved 0; goals met there (2,163 added of 3,200, 4,115 nets rerouted of
-  12,000).
+  order pass on R8b's changed database; frozen, LVS, routing and DRC pass on its routed database, with 2,171
+  cells added of the goal's 3,200, 9 moved of 300 and 11,012 nets rerouted of 12,000. The own clock, Vt and
+  keep-out checks pass on it.
 - `.ci/run` from a clean clone of commit f90f681 with an empty HOME passed in 32 minutes: the function checks of
   both releases and the flow through global placement with the early sign-off run and the floorplan check.
 - The LEF of 1.1 is written open on M1 to M7 over the keep-out (`VIEWS_KEEPOUT_OPEN=1`), and
@@ -89,7 +90,7 @@ Closed in 1.1:
 
 Open:
 - The sign-off of release 1.1. R8's detailed route converged (runs/r8_eco_route.rst), and the sign-off command
-  passed frozen and LVS on R8b's routed database; the repair on the routed database (R8c) and its route are the
+  passed frozen, LVS, routing and DRC on R8b's routed database; the repair on the routed database (R8c) and its route are the
   last ECO steps, and the release run of `signoff/kapok_trig_eco.toml`, the hold margin of +5 ps at every
   corner, the views and the project's own checks on 1.1's final layout were not run.
 - R8's change step ran at 2 threads beside a route and its routes at 12; `make signoff` runs every step at
