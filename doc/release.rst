@@ -44,8 +44,8 @@ found the cause in the router's reports: the new cells packed a strip above the 
 nets through the clusters routed again with them, the detailed route ended with 0 violations after 28
 iterations (runs/r8_eco_route.rst). On that routed database the sign-off command's frozen, LVS, routing and
 DRC checks passed. Its setup in the flow's extracted view was -117.3 ps at SS, since the route took detours in the
-clusters; a repair on the routed database brought it to +5.5 ps (R8c); the route of the 308 nets that it changed
-had not ended when this was written. signoff/pending lists the checks that have not judged 1.1's final database.
+clusters; a repair on the routed database brought it to +5.5 ps (R8c), and the 308 nets that it changed
+routed clean. signoff/pending lists the checks that have not judged 1.1's final database.
 
 What was run on release 1.1:
 

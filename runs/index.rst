@@ -212,7 +212,7 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - release 1.1: ECO on R6's routed database with R7's change list, new cells spread (three free sites) and
        the kept nets through their clusters routed again (R8b), then a repair on the routed database (R8c), at
        12 threads
-     - routed database (R8b); repair and route of the changed nets (R8c)
+     - routed database (R8b); repair on it and route of the 308 changed nets, clean (R8c)
      - -117.3 (flow view, R8b routed, SS); +5.5 after the repair (R8c)
      - 0 (flow view after the repair)
      - +8.1 (FF, flow view after the repair)

@@ -152,17 +152,14 @@ Repair buffered 2 nets for slew (3 buffers), resized 52 cells for setup (27 up, 
 added 2 hold buffers. Both modes are in this one view, and the lockup latches are left out of setup, as in the
 change step.
 
-The route of the 308 nets (``6_0_eco11_post.odb`` to ``6_1_fill.odb``, 12 threads) started at 18:33 and was
-still running when this record was written, at 19:12::
+The route of the 308 nets (``6_0_eco11_post.odb`` to ``6_1_fill.odb``, 12 threads) ended clean after eight
+iterations in 2,992 s (50 minutes, peak 27.7 GB)::
 
-   [INFO DRT-0199]   Number of violations = 3320.      iteration 0
-   [INFO DRT-0199]   Number of violations = 696.       iteration 1
+   violations after iterations 0 to 7: 3,320, 696, 584, 72, 4, 1, 1, 0
 
-548 of the 696 lay again in the strip above the bank row (x = 55 to 85 um, y = 35 to 55 um), where the repair
-resized cells and added buffers among the new cells. Its end, the report step on its result and the sign-off
-run of 1.1 on it are for the next run; the route repeats at 12 threads from the committed scripts (``make
-.../eco11/6_1_fill.odb FLOW_THREADS=12`` on a build folder that holds R8b's routed database as
-``6_0_eco11_routed.odb``).
+548 of the 696 after iteration 1 lay again in the strip above the bank row (x = 55 to 85 um, y = 35 to 55 um),
+where the repair resized cells and added buffers among the new cells. ``6_1_fill.odb`` is R8c's final
+database of release 1.1. The report step on it and the sign-off run of 1.1 on it are for the next run.
 
 Sign-off checks on R8b's routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
