@@ -45,7 +45,8 @@ nets through the clusters routed again with them, the detailed route ended with 
 iterations (runs/r8_eco_route.rst). On that routed database the sign-off command's frozen, LVS, routing and
 DRC checks passed. Its setup in the flow's extracted view was -117.3 ps at SS, since the route took detours in the
 clusters; a repair on the routed database brought it to +5.5 ps (R8c), and the 308 nets that it changed
-routed clean. signoff/pending lists the checks that have not judged 1.1's final database.
+routed clean, but setup then read -74.5 ps on 66 endpoints, since those nets took detours again; 1.1 has no
+final database yet. signoff/pending lists the checks that have not judged 1.1's final database.
 
 What was run on release 1.1:
 
@@ -73,7 +74,7 @@ What was run on release 1.1:
      - frozen, lvs, routing and drc PASS, antenna not applicable; nets rerouted 11,012 of the goal's 12,000
    * - flow view on R8b's routed database, every net extracted
      - setup -117.3 ps at SS on 82 endpoints, 51 slew or load misses; after the repair on the routed database
-       (R8c) +5.5 ps, hold +25.1 ps (SS) and +8.1 ps (FF)
+       (R8c) +5.5 ps before its route, and -74.5 ps on 66 endpoints after it, hold +24.8 ps (SS) and +7.9 ps (FF)
 
 Listed misses
 ~~~~~~~~~~~~~

@@ -213,9 +213,9 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
        the kept nets through their clusters routed again (R8b), then a repair on the routed database (R8c), at
        12 threads
      - routed database (R8b); repair on it and route of the 308 changed nets, clean (R8c)
-     - -117.3 (flow view, R8b routed, SS); +5.5 after the repair (R8c)
-     - 0 (flow view after the repair)
-     - +8.1 (FF, flow view after the repair)
+     - -117.3 (flow view, R8b routed, SS); -74.5 after R8c's repair and route
+     - not summed
+     - +7.9 (FF, flow view, R8c routed)
      - 0 (global route)
      - R8a: 19,320, 4,709, stopped; R8b: 17,472, 2,891, 1,938, 494 ... 0 after 28 iterations
      - 2,171 cells added, 1,426 removed, 11 resized, 9 moved; nets rerouted 9,994 before routing

@@ -159,7 +159,16 @@ iterations in 2,992 s (50 minutes, peak 27.7 GB)::
 
 548 of the 696 after iteration 1 lay again in the strip above the bank row (x = 55 to 85 um, y = 35 to 55 um),
 where the repair resized cells and added buffers among the new cells. ``6_1_fill.odb`` is R8c's final
-database of release 1.1. The report step on it and the sign-off run of 1.1 on it are for the next run.
+database. The report step on it (``make .../eco11/6_0_eco_report.log FLOW_THREADS=12``), every net extracted::
+
+   eco: after slow: setup -74.5 ps on 66 endpoints, hold 24.8 ps on 0 endpoints, 0 slew or capacitance misses
+   eco: after fast: setup 0.0 ps on 8 endpoints, hold 7.9 ps on 0 endpoints, 0 slew or capacitance misses
+
+with the macro clocks 3.1 to 16.2 ps ahead of their flops. The slew misses are gone, but setup is still missed:
+the repair judged its changed nets on placement estimates, and their route in the strip above the bank row took
+detours again. So R8c is not 1.1's final database, and the sign-off run of 1.1 was not made. The next run
+should read those paths, repair with the detours' extracted wires in view (a second post step on the routed
+result, or a setup margin on the strip's nets), and keep the added cells out of the strip's densest squares.
 
 Sign-off checks on R8b's routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,7 +31,9 @@ violations after 28 iterations, once the new cells had three free sites beside e
 their clusters were routed again with them (runs/r8_eco_route.rst). On that routed database the sign-off
 command's frozen, LVS, routing and DRC checks passed. Setup then read -117.3 ps at SS in the flow's extracted view, since the
 route took detours in the clusters; a repair step on the routed database (R8c) brought it to +5.5 ps in that view,
-and the 308 nets that it changed routed clean in eight iterations (50 minutes). `signoff run signoff/kapok_trig_eco.toml --release` has not been run on the result.
+and the 308 nets that it changed routed clean in eight iterations (50 minutes), but after that route setup read
+-74.5 ps on 66 endpoints (hold +24.8 ps slow, +7.9 ps fast, no slew miss), since those nets took detours in the
+dense strip above the bank row again. `signoff run signoff/kapok_trig_eco.toml --release` has not been run on the result.
 signoff/pending lists the checks of `signoff/kapok_trig_eco.toml` that have not judged 1.1's final database.
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
@@ -48,8 +50,8 @@ signoff/kapok_trig_eco.toml --only design,bench,coverage,mutants`).
 | target | specification | 1.0, measured in R6 | 1.1, measured in R7 and R8 | source |
 |---|---|---|---|---|
 | cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | R8b: 2,171 added, 1,426 removed, 11 resized, 9 moved (sign-off frozen on the changed database) | sign-off size and frozen, `make check-vt` |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | R8b routed: -117.3 ps in the flow's extracted view; +5.5 ps after the repair on the routed database (R8c), not signed off | sign-off slack; ECO log |
-| hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | R8c: +25.1 ps (slow), +8.1 ps (fast) in the flow's extracted view after the repair on the routed database, both modes, not signed off | sign-off slack; ECO log |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | R8b routed: -117.3 ps in the flow's extracted view; R8c after its repair and route: -74.5 ps on 66 endpoints, not signed off | sign-off slack; ECO log |
+| hold at SS, TT and FF | met; the block aims at +5 ps for flat timing at the top | func +26.5 ps (SS), +16.2 ps (TT), +8.9 ps (FF); shift +19.6 ps (SS), +11.3 ps (TT), +4.8 ps (FF) | R8c routed: +24.8 ps (slow), +7.9 ps (fast) in the flow's extracted view, both modes, not signed off | sign-off slack; ECO log |
 | hold buffers by endpoint class | under 8% of cell area | 3.21%: crossing 0.02%, macro pin 0.87%, scan path 1.94%, other 0.37% | R7: 11 hold buffers added; R8c: 2 more | `make check-hold-buffers`, runs/hold_report.rst |
 | core_clk insertion and skew | 350 ps, 80 ps | 332.5 ps, 42.8 ps at SS, with the port's driving cell and the 5% late derate | R8b routed: 339.4 ps, 40.2 ps at SS; the new flops on existing leaves | `make check-clocks` |
 | macro clock lead over launching flops | 0 to 20 ps (plan) | 4.5 to 17.4 ps on all 18 pins at SS | R8b routed: 3.0 to 16.2 ps on all 18 pins in the flow's view; bank 2's write clock 6.5 ps after a flavour swap | `make check-clocks`; ECO log |
@@ -90,8 +92,8 @@ Closed in 1.1:
 
 Open:
 - The sign-off of release 1.1. R8's detailed route converged (runs/r8_eco_route.rst), and the sign-off command
-  passed frozen, LVS, routing and DRC on R8b's routed database; the repair on the routed database (R8c) routed clean; the
-  release run of `signoff/kapok_trig_eco.toml`, the hold margin of +5 ps at every
+  passed frozen, LVS, routing and DRC on R8b's routed database; the repair on the routed database (R8c) routed clean but left
+  setup at -74.5 ps in the flow's extracted view, so 1.1 has no final database yet; the release run of `signoff/kapok_trig_eco.toml`, the hold margin of +5 ps at every
   corner, the views and the project's own checks on 1.1's final layout were not run.
 - R8's change step ran at 2 threads beside a route and its routes at 12; `make signoff` runs every step at
   FLOW_THREADS, and a run of the change step at 12 threads has not been compared with it.
