@@ -46,7 +46,7 @@ iterations (runs/r8_eco_route.rst). On that routed database the sign-off command
 DRC checks passed. Its setup in the flow's extracted view was -117.3 ps at SS, since the route took detours in the
 clusters; a repair on the routed database brought it to +5.5 ps (R8c), and the 308 nets that it changed
 routed clean, but setup then read -74.5 ps on 66 endpoints, since those nets took detours again; 1.1 has no
-final database yet. signoff/pending lists the checks that have not judged 1.1's final database.
+final database yet. signoff/pending lists the checks that wait for 1.1's final database.
 
 What was run on release 1.1:
 

@@ -34,7 +34,7 @@ route took detours in the clusters; a repair step on the routed database (R8c) b
 and the 308 nets that it changed routed clean in eight iterations (50 minutes), but after that route setup read
 -74.5 ps on 66 endpoints (hold +24.8 ps slow, +7.9 ps fast, no slew miss), since those nets took detours in the
 dense strip above the bank row again. `signoff run signoff/kapok_trig_eco.toml --release` has not been run on the result.
-signoff/pending lists the checks of `signoff/kapok_trig_eco.toml` that have not judged 1.1's final database.
+signoff/pending lists the checks of `signoff/kapok_trig_eco.toml` that wait for 1.1's final database.
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
 (24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
