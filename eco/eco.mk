@@ -19,8 +19,11 @@ ECO11_LEAD_MAX ?= 18
 ECO11_PAD_SITES ?= 3
 ECO11_RIPUP_BIN_UM ?= 5
 ECO11_RIPUP_CELLS ?= 30
-# free sites beside the cells that the repair on the routed database adds
+# free sites beside the cells that the repair on the routed database adds,
+# and the setup margin of its second round, which times the changed nets on
+# global routes (runs/r9_eco_post.rst)
 ECO11_POST_PAD_SITES ?= 1
+ECO11_POST2_SETUP_MARGIN ?= 10
 
 ECO11_RUN = TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
   ECO_DIR=$(CURDIR)/eco ECO_SOURCE=$(ECO_RESULTS) ECO_PLAN=$(CURDIR)/$(ECO11_WORK)/plan.tcl \
@@ -76,17 +79,33 @@ $(ECO11_RESULTS)/6_0_eco11_routed.odb: $(ECO11_RESULTS)/6_0_eco11_change.odb
 	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_change.odb ECO_ROUTE_OUT=6_0_eco11_routed.odb \
 	  RUN_LOG_NAME_STEM=6_0_eco11_route || { rm -f $@; exit 1; }
 
-# repair on the routed and extracted database, then the changed nets routed
+# repair on the routed and extracted database, then the changed nets routed,
+# twice
 $(ECO11_RESULTS)/6_0_eco11_routed.spef: $(ECO11_RESULTS)/6_0_eco11_routed.odb
-	$(ECO11_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=6_0_eco11_extract || { rm -f $@; exit 1; }
+	$(ECO11_RUN) ECO_STEP=extract ECO_EXTRACT_IN=6_0_eco11_routed.odb ECO_EXTRACT_OUT=6_0_eco11_routed.spef \
+	  RUN_LOG_NAME_STEM=6_0_eco11_extract || { rm -f $@; exit 1; }
 
 $(ECO11_RESULTS)/6_0_eco11_post.odb: $(ECO11_RESULTS)/6_0_eco11_routed.spef
-	$(ECO11_RUN) ECO_STEP=post ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post \
-	  || { rm -f $@; exit 1; }
+	$(ECO11_RUN) ECO_STEP=post ECO_POST_IN=6_0_eco11_routed.odb ECO_POST_SPEF=6_0_eco11_routed.spef \
+	  ECO_POST_OUT=6_0_eco11_post.odb ECO_POST_GROUTE=0 \
+	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post || { rm -f $@; exit 1; }
 
-$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post.odb
-	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post.odb ECO_ROUTE_OUT=6_1_fill.odb \
+$(ECO11_RESULTS)/6_0_eco11_routed2.odb: $(ECO11_RESULTS)/6_0_eco11_post.odb
+	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post.odb ECO_ROUTE_OUT=6_0_eco11_routed2.odb \
 	  RUN_LOG_NAME_STEM=6_0_eco11_post_route || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_0_eco11_routed2.spef: $(ECO11_RESULTS)/6_0_eco11_routed2.odb
+	$(ECO11_RUN) ECO_STEP=extract ECO_EXTRACT_IN=6_0_eco11_routed2.odb ECO_EXTRACT_OUT=6_0_eco11_routed2.spef \
+	  RUN_LOG_NAME_STEM=6_0_eco11_extract2 || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_0_eco11_post2.odb: $(ECO11_RESULTS)/6_0_eco11_routed2.spef
+	$(ECO11_RUN) ECO_STEP=post ECO_POST_IN=6_0_eco11_routed2.odb ECO_POST_SPEF=6_0_eco11_routed2.spef \
+	  ECO_POST_OUT=6_0_eco11_post2.odb ECO_POST_GROUTE=1 ECO_POST_SETUP_MARGIN=$(ECO11_POST2_SETUP_MARGIN) \
+	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post2 || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post2.odb
+	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post2.odb ECO_ROUTE_OUT=6_1_fill.odb \
+	  RUN_LOG_NAME_STEM=6_0_eco11_post2_route || { rm -f $@; exit 1; }
 
 # final report, netlist, parasitics and GDS, then the timing after the ECO
 $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
@@ -94,7 +113,7 @@ $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
-	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log) $@
+	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log post2.log post2_route.log) $@
 
 eco11: flow-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO11_LOGS)/6_0_eco_report.log

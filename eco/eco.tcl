@@ -751,17 +751,17 @@ if { $::env(ECO_STEP) eq "change" } {
   # Extraction in a session of its own, whose database is not written: OpenRCX
   # rewrites the nets' wiring in the database that it extracts, and a route of
   # such a database met over a million violations in its first iteration.
-  read_db $::env(RESULTS_DIR)/6_0_eco11_routed.odb
+  read_db $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_IN)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco11_routed.spef
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_OUT)
   step_done extract
 } elseif { $::env(ECO_STEP) eq "post" } {
   # Repair on the routed database, with every net extracted: the detailed
   # route of the clusters took detours that the placement's estimate did not
   # have. Only nets whose pins change, and kept nets with M1 or M2 wiring over
   # a changed cell's pins, are routed again.
-  load_timing $::env(RESULTS_DIR)/6_0_eco11_routed.odb ""
+  load_timing $::env(RESULTS_DIR)/$::env(ECO_POST_IN) ""
   set block [ord::get_db_block]
   step_done load
   remove_fillers
@@ -770,15 +770,37 @@ if { $::env(ECO_STEP) eq "change" } {
   est::set_parasitics_src placement
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco11_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_POST_SPEF)
   }
   report_state routed
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(FLOW_DIR)/hold_cells.tcl
   repair_design -verbose
   set_false_path -setup -to [get_pins scan_lockup_*/D]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # With the extracted parasitics the resizer routes the nets that it changes
+  # with the global router. On R8c's routed database, with no global route in
+  # the session, its first pin swap and its first rebuffer crashed there
+  # (signal 11). With ECO_POST_GROUTE the design is globally routed first, so
+  # every changed net is routed again by the global router and timed on that
+  # route. Rebuffering and the last-gasp pass stay out, since they take the
+  # route of a net that has not changed, and the global router leaves nets
+  # with detailed wiring unrouted (RSZ-0074 in two trials). Should a move
+  # still meet such a net, the repair stops there and keeps what it has done.
+  set moves {}
+  set margin $::env(ECO_SETUP_MARGIN)
+  if { $::env(ECO_POST_GROUTE) } {
+    source $::env(FASTROUTE_TCL)
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_post_start.rpt
+    set moves {-skip_buffering -skip_last_gasp}
+    set margin $::env(ECO_POST_SETUP_MARGIN)
+  }
+  if { [catch { repair_timing -setup -setup_margin $margin {*}$moves -verbose } message] } {
+    if { !$::env(ECO_POST_GROUTE) || ![string match *RSZ-0074* $message] } {
+      error $message
+    }
+    puts "eco11: setup repair stopped: $message"
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $margin -verbose
   report_state repaired
   step_done repair
 
@@ -826,7 +848,7 @@ if { $::env(ECO_STEP) eq "change" } {
   }
   puts "eco11: post-route repair: cells added $added, resized $resized, moved $moved;\
  [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over changed pins"
-  write_db $::env(RESULTS_DIR)/6_0_eco11_post.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_POST_OUT)
   step_done write
 } elseif { $::env(ECO_STEP) eq "route" } {
   read_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_IN)
