@@ -20,8 +20,7 @@ ECO11_PAD_SITES ?= 3
 ECO11_RIPUP_BIN_UM ?= 5
 ECO11_RIPUP_CELLS ?= 30
 # free sites beside the cells that the repair on the routed database adds,
-# and the setup margin of its second round, which times the changed nets on
-# global routes (runs/r9_eco_post.rst)
+# and the setup margin of its second round (runs/r9_eco_resize.rst)
 ECO11_POST_PAD_SITES ?= 1
 ECO11_POST2_SETUP_MARGIN ?= 10
 
@@ -87,7 +86,7 @@ $(ECO11_RESULTS)/6_0_eco11_routed.spef: $(ECO11_RESULTS)/6_0_eco11_routed.odb
 
 $(ECO11_RESULTS)/6_0_eco11_post.odb: $(ECO11_RESULTS)/6_0_eco11_routed.spef
 	$(ECO11_RUN) ECO_STEP=post ECO_POST_IN=6_0_eco11_routed.odb ECO_POST_SPEF=6_0_eco11_routed.spef \
-	  ECO_POST_OUT=6_0_eco11_post.odb ECO_POST_GROUTE=0 \
+	  ECO_POST_OUT=6_0_eco11_post.odb ECO_POST_CHANGES= \
 	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post || { rm -f $@; exit 1; }
 
 $(ECO11_RESULTS)/6_0_eco11_routed2.odb: $(ECO11_RESULTS)/6_0_eco11_post.odb
@@ -98,9 +97,16 @@ $(ECO11_RESULTS)/6_0_eco11_routed2.spef: $(ECO11_RESULTS)/6_0_eco11_routed2.odb
 	$(ECO11_RUN) ECO_STEP=extract ECO_EXTRACT_IN=6_0_eco11_routed2.odb ECO_EXTRACT_OUT=6_0_eco11_routed2.spef \
 	  RUN_LOG_NAME_STEM=6_0_eco11_extract2 || { rm -f $@; exit 1; }
 
-$(ECO11_RESULTS)/6_0_eco11_post2.odb: $(ECO11_RESULTS)/6_0_eco11_routed2.spef
+# the second round: the whole resizer in a session of its own, on global
+# routes of every net, and its changes applied to the routed database
+$(ECO11_RESULTS)/6_0_eco11_changes2.tcl: $(ECO11_RESULTS)/6_0_eco11_routed2.spef
+	$(ECO11_RUN) ECO_STEP=resize ECO_POST_IN=6_0_eco11_routed2.odb ECO_POST_SPEF=6_0_eco11_routed2.spef \
+	  ECO_POST_CHANGES=6_0_eco11_changes2.tcl ECO_POST_SETUP_MARGIN=$(ECO11_POST2_SETUP_MARGIN) \
+	  RUN_LOG_NAME_STEM=6_0_eco11_resize2 || { rm -f $@; exit 1; }
+
+$(ECO11_RESULTS)/6_0_eco11_post2.odb: $(ECO11_RESULTS)/6_0_eco11_changes2.tcl
 	$(ECO11_RUN) ECO_STEP=post ECO_POST_IN=6_0_eco11_routed2.odb ECO_POST_SPEF=6_0_eco11_routed2.spef \
-	  ECO_POST_OUT=6_0_eco11_post2.odb ECO_POST_GROUTE=1 ECO_POST_SETUP_MARGIN=$(ECO11_POST2_SETUP_MARGIN) \
+	  ECO_POST_OUT=6_0_eco11_post2.odb ECO_POST_CHANGES=6_0_eco11_changes2.tcl \
 	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post2 || { rm -f $@; exit 1; }
 
 $(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post2.odb
@@ -113,7 +119,7 @@ $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
-	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log post2.log post2_route.log) $@
+	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log resize2.log post2.log post2_route.log) $@
 
 eco11: flow-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO11_LOGS)/6_0_eco_report.log

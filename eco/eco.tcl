@@ -456,6 +456,98 @@ source $::env(FLOW_DIR)/floorplan_rules.tcl
 source $::env(FLOW_DIR)/macro_clock_buffers.tcl
 source $::env(ECO_DIR)/macro_clocks.tcl
 
+proc write_changes { path masters_before pins_before } {
+  set channel [open $path w]
+  set masters_after [cell_masters]
+  dict for {name entry} $masters_after {
+    if { ![dict exists $masters_before $name] } {
+      puts $channel [list add $name {*}$entry]
+    } elseif { [lindex [dict get $masters_before $name] 0] ne [lindex $entry 0] } {
+      puts $channel [list resize $name [lindex $entry 0]]
+    }
+  }
+  dict for {name -} $masters_before {
+    if { ![dict exists $masters_after $name] } {
+      puts $channel [list remove $name]
+    }
+  }
+  set pins_after [net_pins]
+  dict for {name pins} $pins_after {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      set terms {}
+      foreach pin $pins {
+        if { [llength $pin] > 1 } {
+          lappend terms [lrange $pin 0 1]
+        }
+      }
+      puts $channel [list net $name $terms]
+    }
+  }
+  dict for {name -} $pins_before {
+    if { ![dict exists $pins_after $name] } {
+      puts $channel [list unused $name]
+    }
+  }
+  close $channel
+}
+
+proc apply_changes { path } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set removed {}
+  set unused {}
+  foreach line [split [read_text $path] "\n"] {
+    switch -- [lindex $line 0] {
+      add {
+        lassign $line - name master location
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+      }
+      resize {
+        lassign $line - name master
+        [$block findInst $name] swapMaster [$db findMaster $master]
+      }
+      remove {
+        lappend removed [lindex $line 1]
+      }
+      net {
+        lassign $line - name terms
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+          set net [odb::dbNet_create $block $name]
+        }
+        set wanted {}
+        foreach term $terms {
+          lassign $term inst_name term_name
+          dict set wanted $inst_name/$term_name 1
+          set iterm [[$block findInst $inst_name] findITerm $term_name]
+          if { [$iterm getNet] ne $net } {
+            $iterm connect $net
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if { ![dict exists $wanted [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] } {
+            $iterm disconnect
+          }
+        }
+      }
+      unused {
+        lappend unused [lindex $line 1]
+      }
+    }
+  }
+  foreach name $removed {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach name $unused {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 if { $::env(ECO_STEP) eq "change" } {
   set source_dir $::env(ECO_SOURCE)
   load_timing $source_dir/6_final.odb $source_dir/6_final.spef
@@ -756,6 +848,46 @@ if { $::env(ECO_STEP) eq "change" } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_OUT)
   step_done extract
+} elseif { $::env(ECO_STEP) eq "resize" } {
+  # The whole resizer on a routed database. With extracted parasitics it
+  # routes the nets that it changes with the global router, whose routes it
+  # also takes for a net's shape when it rebuffers. On R8c's routed database,
+  # with no global route in the session, its first pin swap and its first
+  # rebuffer crashed (signal 11), and with the design globally routed first
+  # it stopped on a net without a route (RSZ-0074), since the global router
+  # leaves nets with detailed wiring alone. So this session drops the signal
+  # nets' wiring, routes them globally, reads the extracted parasitics again
+  # and repairs. It writes only the list of changes, which the post step
+  # applies to the routed database.
+  load_timing $::env(RESULTS_DIR)/$::env(ECO_POST_IN) ""
+  set block [ord::get_db_block]
+  step_done load
+  remove_fillers
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_resize.rpt
+
+  # the extracted parasitics, read after the global route, which replaces them
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_POST_SPEF)
+  }
+  report_state routed
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_DIR)/hold_cells.tcl
+  repair_design -verbose
+  set_false_path -setup -to [get_pins scan_lockup_*/D]
+  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_POST_SETUP_MARGIN) -verbose
+  report_state repaired
+  step_done repair
+  write_changes $::env(RESULTS_DIR)/$::env(ECO_POST_CHANGES) $masters_before $pins_before
+  step_done write
 } elseif { $::env(ECO_STEP) eq "post" } {
   # Repair on the routed database, with every net extracted: the detailed
   # route of the clusters took detours that the placement's estimate did not
@@ -775,32 +907,14 @@ if { $::env(ECO_STEP) eq "change" } {
   report_state routed
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(FLOW_DIR)/hold_cells.tcl
-  repair_design -verbose
-  set_false_path -setup -to [get_pins scan_lockup_*/D]
-  # With the extracted parasitics the resizer routes the nets that it changes
-  # with the global router. On R8c's routed database, with no global route in
-  # the session, its first pin swap and its first rebuffer crashed there
-  # (signal 11). With ECO_POST_GROUTE the design is globally routed first, so
-  # every changed net is routed again by the global router and timed on that
-  # route. Rebuffering and the last-gasp pass stay out, since they take the
-  # route of a net that has not changed, and the global router leaves nets
-  # with detailed wiring unrouted (RSZ-0074 in two trials). Should a move
-  # still meet such a net, the repair stops there and keeps what it has done.
-  set moves {}
-  set margin $::env(ECO_SETUP_MARGIN)
-  if { $::env(ECO_POST_GROUTE) } {
-    source $::env(FASTROUTE_TCL)
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco11_post_start.rpt
-    set moves {-skip_buffering -skip_last_gasp}
-    set margin $::env(ECO_POST_SETUP_MARGIN)
+  if { $::env(ECO_POST_CHANGES) ne "" } {
+    apply_changes $::env(RESULTS_DIR)/$::env(ECO_POST_CHANGES)
+  } else {
+    repair_design -verbose
+    set_false_path -setup -to [get_pins scan_lockup_*/D]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  if { [catch { repair_timing -setup -setup_margin $margin {*}$moves -verbose } message] } {
-    if { !$::env(ECO_POST_GROUTE) || ![string match *RSZ-0074* $message] } {
-      error $message
-    }
-    puts "eco11: setup repair stopped: $message"
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $margin -verbose
   report_state repaired
   step_done repair
 
@@ -901,5 +1015,5 @@ if { $::env(ECO_STEP) eq "change" } {
   write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)
   step_done finish
 } else {
-  utl::error FLW 790 "ECO_STEP is $::env(ECO_STEP), not change, route, extract or post."
+  utl::error FLW 790 "ECO_STEP is $::env(ECO_STEP), not change, route, extract, resize or post."
 }
