@@ -220,3 +220,14 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - R8a: 19,320, 4,709, stopped; R8b: 17,472, 2,891, 1,938, 494 ... 0 after 28 iterations
      - 2,171 cells added, 1,426 removed, 11 resized, 9 moved; nets rerouted 9,994 before routing
      - r8_eco_route.rst
+   * - R9
+     - release 1.1: a second round of repair on R8c's routed database by the whole resizer in a session of its
+       own (``resize`` step), its changes applied and routed, at 12 threads
+     - GDS; sign-off run (``--record``), own checks, simulations, views
+     - -53.5 (func SS, sign-off, 15 endpoints)
+     - -370.2 (func SS, sign-off)
+     - func +25.2 (SS), +14.6 (TT), +8.7 (FF); shift the same
+     - 0 (global route)
+     - 4,135, 795, 572, 68, 11, 7, 7, 0 (router)
+     - 6 cells added and 72 resized in the round; 10,172.3 (standard cells)
+     - r9_eco_resize.rst
