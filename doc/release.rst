@@ -36,17 +36,22 @@ patched RTL, and goals on the cells added and moved and the nets rerouted. The r
 Verdict
 ~~~~~~~
 
-Release 1.1 is not signed off, and ``signoff run signoff/kapok_trig_eco.toml --release`` was not run. Run R7
-took the ECO through the change list, placement, scan stitching, repair and global routing, but its detailed
-route of 4,851 nets was stopped after four iterations with 3,047 violations left (runs/r7_eco_1_1.rst). Run R8
-found the cause in the router's reports: the new cells packed a strip above the bank row, which R6 had kept at
-0.40 to 0.58 density for the bank nets, to 0.85 to 0.95. With three free sites beside each new cell and the kept
-nets through the clusters routed again with them, the detailed route ended with 0 violations after 28
-iterations (runs/r8_eco_route.rst). On that routed database the sign-off command's frozen, LVS, routing and
-DRC checks passed. Its setup in the flow's extracted view was -117.3 ps at SS, since the route took detours in the
-clusters; a repair on the routed database brought it to +5.5 ps (R8c), and the 308 nets that it changed
-routed clean, but setup then read -74.5 ps on 66 endpoints, since those nets took detours again; 1.1 has no
-final database yet. signoff/pending lists the checks that wait for 1.1's final database.
+Release 1.1 is not signed off. Run R7 took the ECO through the change list, placement, scan stitching, repair
+and global routing, but its detailed route of 4,851 nets was stopped after four iterations with 3,047
+violations left (runs/r7_eco_1_1.rst). Run R8 found the cause in the router's reports: the new cells packed a
+strip above the bank row, which R6 had kept at 0.40 to 0.58 density for the bank nets, to 0.85 to 0.95. With
+three free sites beside each new cell and the kept nets through the clusters routed again with them, the
+detailed route ended with 0 violations after 28 iterations (runs/r8_eco_route.rst). Setup in the flow's
+extracted view was then -117.3 ps at SS, since the route took detours in the clusters. A repair on the routed
+database (R8c) and a second one by the whole resizer on global routes of every net (R9, runs/r9_eco_resize.rst)
+brought it to -74.5 and then -53.5 ps after their routes, each estimate before the route being 64 to 80 ps
+better than the route gave. R9's final database is 1.1's.
+
+``signoff run signoff/kapok_trig_eco.toml --record`` on it passed every check but two, which stay open in
+signoff/pending with their figures: slack (setup -53.5 ps at SS in the functional mode, 15 endpoints of the
+histogram's update registers, 370.2 ps in all) and electrical (slew 326.1 ps at one pin of the changed logic
+against 320 ps, and three input ports, axis_tready, core_rst_n and rd_rst_n, whose new loads hang ahead of the
+port's input buffer). Hold is +25.2 ps (SS), +14.6 ps (TT) and +8.7 ps (FF) in both modes.
 
 What was run on release 1.1:
 
@@ -75,13 +80,41 @@ What was run on release 1.1:
    * - flow view on R8b's routed database, every net extracted
      - setup -117.3 ps at SS on 82 endpoints, 51 slew or load misses; after the repair on the routed database
        (R8c) +5.5 ps before its route, and -74.5 ps on 66 endpoints after it, hold +24.8 ps (SS) and +7.9 ps (FF)
+   * - R9's second round of repair (whole resizer on global routes) and its route
+     - +10.5 ps at SS before the route, 72 cells resized and 6 added, 348 nets routed again; the route clean after
+       eight iterations (49 minutes at 12 threads); -53.5 ps at SS after it
+   * - ``signoff run signoff/kapok_trig_eco.toml --record`` on R9's final database
+     - SIGNOFF OPEN: 27 checks passed, slack and electrical open; cells added 2,188, removed 1,426, resized 14,
+       moved 10, nets rerouted 11,103; IR drop 1.72% VDD and 1.99% VSS at 86.7 mW; bench 6,001.3 Mb/s and 12.2
+       cycles of trigger latency; 18 figures written to runs/signoff.csv
+   * - ``make own-checks`` on R9's final database
+     - PASS: hold buffers 3.20% (crossing 0.03%, macro pin 0.87%, scan path 1.93%, other 0.37%), core_clk
+       339.8 ps and skew 40.6 ps at SS, smp_clk 202.2 ps, macro clocks 3.2 to 16.1 ps ahead of their flops, SLVT
+       7.39% of 73,283 cells, utilization 55.58%, keep-out clean
+   * - ``make scan-sim``, ``xprop-sim``, ``xprop-sim-netlist`` on R9's final netlist
+     - PASS: 16 chains, 9,698 of 9,698 scan flops and 20 lockup latches traced and shifted (807 cycles); no control
+       output unknown after reset, on the patched RTL and on the netlist
+   * - ``make views`` with ``VIEWS_KEEPOUT_OPEN=1``, ``make check-lef-release``
+     - PASS: Liberty for both modes at SS, TT and FF checked against the block's timing; the LEF has 1.0's
+       outline and 500 pins, and M1 to M7 open over the keep-out alone
+   * - ``signoff run signoff/kapok_trig_eco.toml --release``
+     - not run: with two checks open, a release run fails by its definition; it waits for a final database with
+       none
 
 Listed misses
 ~~~~~~~~~~~~~
 
-- The release run of 1.1 on its final database, and with it every timing, power and deck check of 1.1, the hold
-  margin of +5 ps at every corner, the setup of at least 1.0's +5.5 ps, the 1.1 views with the LEF open over the
-  keep-out, the scan shift simulation and the four-state simulation of the ECO's netlist.
+- Setup at SS: -53.5 ps in the functional mode on 15 histogram update registers, 370.2 ps in all, from
+  ``u_hist.level_offset_q[0]`` through the lane rotation (runs/r9_worst_paths.rst). Three attempts on the routed
+  database missed it (R8b -117.3 ps, R8c -74.5 ps, R9 -53.5 ps). Each repair fixed the failing nets, and the route
+  of the nets that it changed took detours in the strip above the bank row, where the rotation's select nets fan
+  out to nine or ten loads over 25 um. A fix places the rotation's cells beside the update registers that they
+  feed, or spreads the strip's cells before the route; neither was tried. The setup of at least 1.0's +5.5 ps is
+  missed with it.
+- Slew: 326.1 ps at ``eco11_081718/B`` at SS against Liberty's 320 ps, on the same logic.
+- Port buffers: the readout fix's new gates on ``axis_tready``, ``core_rst_n`` and ``rd_rst_n`` hang on the port
+  nets ahead of the input buffers that 1.0's flow placed, since the change list joins the nets of the patched
+  synthesis to the routed ones by name. The change step should move such loads behind the port's buffer.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -99,8 +132,13 @@ Known weaknesses
   aborted, where 1.0 marked it complete.
 - Synthesis recodes the readout's state machine with two flops where 1.0 had four, so the ECO rebuilds 105 of
   the readout's endpoints.
-- The ECO's detailed route takes 158 minutes at 12 threads: every iteration of the router covers the whole die,
-  however few nets changed, and the last violations sat at the mouth of the channel between banks 2 and 3.
+- The ECO's detailed route takes 158 minutes at 12 threads, and each later round about 50 minutes: every
+  iteration of the router covers the whole die, however few nets changed.
+- OpenROAD's resizer does not repair a routed database with extracted parasitics in place: its moves crashed on
+  the missing global routes (runs/r9_eco_resize.rst). The resize step works round it by repairing on global
+  routes of every net in a session of its own and applying the list of changes to the routed database. The
+  list joins nets and cells by name, and how R8c's first round, which ran the resizer on the routed database
+  directly, avoided the crash was not found.
 - The ECO finds the changed logic by random simulation. The sign-off command's equivalence check found two
   registers that it had rebuilt with a falsely matched net; ``eco/changed_registers.txt`` names them, and they are
   rebuilt without reuse.

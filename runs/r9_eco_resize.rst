@@ -133,7 +133,13 @@ The sign-off run
 ----------------
 
 ``signoff run signoff/kapok_trig_eco.toml --record --out build/signoff/kapok_trig_eco -j 8`` on R9's final
-database (commit of this record), with signoff/pending holding the two rows below, confirmed the flow's view:
+database, with signoff/pending holding the two rows below, ran for 63 minutes::
+
+   SIGNOFF OPEN kapok_trig_eco (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence with the synthesis of the patched RTL, frozen, DRC, LVS, routing, IR drop (1.72% VDD, 1.99% VSS at
+86.7 mW), gate-level simulation, bench, coverage and mutants passed, with cells added 2,188, removed 1,426,
+resized 14 and moved 10 against 1.0, and 11,103 nets rerouted (goal 12,000). It confirmed the flow's view:
 setup at SS in the functional mode is -53.5 ps, and 15 of 20,128 endpoints miss by 370.2 ps in all. Hold is
 +25.2 ps (SS), +14.6 ps (TT) and +8.7 ps (FF) in both modes, so the +5 ps aim holds at every corner, where 1.0's
 shift mode had +4.8 ps at FF. Its electrical check found, besides the slew at ``eco11_081718/B``, that three
@@ -142,3 +148,32 @@ patched synthesis to the routed ones by name, so the readout fix's new gates on 
 and ``rd_rst_n`` hang on the port nets ahead of the input buffers (``input677``, ``hold11292``, ``input680``)
 that the 1.0 flow placed. The change step should move those loads behind the port's buffer; it does not yet,
 and that is listed with the slew under the electrical row of signoff/pending.
+
+The project's own checks on the same database passed: ``make own-checks`` (hold buffers 3.20%, core_clk
+339.8 ps and skew 40.6 ps at SS, smp_clk 202.2 ps, macro clocks 3.2 to 16.1 ps ahead of their flops, SLVT
+7.39%, utilization 55.58%, keep-out clean), ``make scan-sim`` (16 chains, 9,698 scan flops, 20 lockup
+latches), ``make xprop-sim`` and ``xprop-sim-netlist``, ``make views`` with the LEF open over the keep-out, and
+``make check-lef-release`` against 1.0's LEF. ``signoff run --release`` was not run, since the two open checks
+fail it by definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8c (before)
+     - R9 (after)
+   * - setup at SS, flow's extracted view
+     - -74.5 ps, 66 endpoints
+     - -53.5 ps, 23 endpoints (15 without the lockup latches)
+   * - hold at FF, flow's extracted view
+     - +7.9 ps
+     - +8.7 ps
+   * - worst slew at SS
+     - 300.0 ps
+     - 326.1 ps
+   * - cells added, resized in the round
+     - 11, 51
+     - 6, 72
+   * - nets routed again in the round, router iterations
+     - 308, 8
+     - 348, 8
