@@ -97,9 +97,9 @@ What was run on release 1.1:
    * - ``make views`` with ``VIEWS_KEEPOUT_OPEN=1``, ``make check-lef-release``
      - PASS: Liberty for both modes at SS, TT and FF checked against the block's timing; the LEF has 1.0's
        outline and 500 pins, and M1 to M7 open over the keep-out alone
-   * - ``signoff run signoff/kapok_trig_eco.toml --release``
-     - not run: with two checks open, a release run fails by its definition; it waits for a final database with
-       none
+   * - ``signoff run signoff/kapok_trig_eco.toml --release`` on R9's final database, after the record run
+     - SIGNOFF FAIL: 28 checks passed, the record's 20 figures equal; slack and electrical failed, since the
+       release bars fail every open item (45 minutes at 12 cores)
 
 Listed misses
 ~~~~~~~~~~~~~

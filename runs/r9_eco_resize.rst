@@ -153,8 +153,12 @@ The project's own checks on the same database passed: ``make own-checks`` (hold 
 339.8 ps and skew 40.6 ps at SS, smp_clk 202.2 ps, macro clocks 3.2 to 16.1 ps ahead of their flops, SLVT
 7.39%, utilization 55.58%, keep-out clean), ``make scan-sim`` (16 chains, 9,698 scan flops, 20 lockup
 latches), ``make xprop-sim`` and ``xprop-sim-netlist``, ``make views`` with the LEF open over the keep-out, and
-``make check-lef-release`` against 1.0's LEF. ``signoff run --release`` was not run, since the two open checks
-fail it by definition.
+``make check-lef-release`` against 1.0's LEF. The release run followed the record run
+(``signoff run signoff/kapok_trig_eco.toml --release --out build/signoff/kapok_trig_eco_release -j 12``)::
+
+   SIGNOFF FAIL kapok_trig_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults
+
+with the record's 20 figures equal; the release bars fail the two open checks.
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,8 @@ Open:
 - Electrical of release 1.1: slew 326.1 ps at one pin of the same logic against 320 ps, and the readout fix's new
   gates on axis_tready, core_rst_n and rd_rst_n hang on the port nets ahead of the input buffers, since the change
   list joins the patched synthesis's nets to the routed ones by name.
-- `signoff run signoff/kapok_trig_eco.toml --release` was not run: with two checks open it fails by definition.
+- `signoff run signoff/kapok_trig_eco.toml --release` on R9's final database: SIGNOFF FAIL, 28 checks passed
+  (the record's 20 figures among them), slack and electrical failed, as the release bars fail every open item.
 - `make signoff` from a clean checkout has not run the 1.1 chain end to end. R8 and R9 ran it a step at a time
   on saved results (R8's change step at 2 threads beside a route, the routes and R9's rounds at 12), and a
   clean run at one thread count has not been compared with them.
