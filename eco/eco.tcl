@@ -491,6 +491,116 @@ proc write_changes { path masters_before pins_before } {
   close $channel
 }
 
+# Logic loads of an input port's net move behind the port's input buffer. The
+# change list joins the patched synthesis' nets to the routed ones by name, so
+# new gates on a port such as axis_tready land on the port's net, ahead of the
+# input buffer that 1.0's flow put there. Each such load moves to the net where
+# the port's buffer chain (input and hold buffers, one load each) first meets
+# logic, where 1.0's own loads of the port sit.
+proc is_buffer_master { master } {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+proc port_loads_behind_buffers { } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set port_net [$bterm getNet]
+    if { [$port_net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set logic {}
+    set buffers {}
+    foreach iterm [$port_net getITerms] {
+      if { [is_buffer_master [[$iterm getInst] getMaster]] } {
+        lappend buffers $iterm
+      } else {
+        lappend logic $iterm
+      }
+    }
+    if { [llength $logic] == 0 || [llength $buffers] != 1 } {
+      continue
+    }
+    # follow the chain of single buffers to the first net with logic or more
+    # than one load
+    set target $port_net
+    set next [lindex $buffers 0]
+    while { $next ne "" } {
+      set out ""
+      foreach iterm [[$next getInst] getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          set out [$iterm getNet]
+        }
+      }
+      if { $out eq "" } {
+        utl::error FLW 805 "Input buffer [[$next getInst] getName] of port [$bterm getName] drives no net."
+      }
+      set target $out
+      set next ""
+      set loads {}
+      foreach iterm [$target getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] == 1 && [is_buffer_master [[[lindex $loads 0] getInst] getMaster]] } {
+        set next [lindex $loads 0]
+      }
+    }
+    foreach iterm $logic {
+      $iterm connect $target
+      incr moved
+    }
+    puts "eco11: port [$bterm getName]: [llength $logic] logic loads ([join [lmap iterm $logic { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] {, }]) moved from the port's net to [$target getName] behind its buffers"
+  }
+  return $moved
+}
+
+# a command of the layer parasitics file with its resistance and capacitance
+# scaled
+proc scaled_rc { command scale args } {
+  set scaled {}
+  set next ""
+  foreach arg $args {
+    if { $next ne "" } {
+      lappend scaled [expr { $arg * $scale }]
+      set next ""
+    } else {
+      lappend scaled $arg
+      if { $arg eq "-resistance" || $arg eq "-capacitance" } {
+        set next $arg
+      }
+    }
+  }
+  $command {*}$scaled
+}
+
+# a master's size, pin shapes and obstructions on the routing and cut layers
+proc footprint { master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] in {ROUTING CUT} } {
+      lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $pins] [lsort $obstructions]]
+}
+
 proc apply_changes { path } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -865,6 +975,9 @@ if { $::env(ECO_STEP) eq "change" } {
   remove_fillers
   set masters_before [cell_masters]
   set pins_before [net_pins]
+  if { [info exists ::env(ECO_PORT_LOADS)] && $::env(ECO_PORT_LOADS) } {
+    puts "eco11: [port_loads_behind_buffers] logic loads moved behind their ports' buffers"
+  }
   foreach net [$block getNets] {
     if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -878,6 +991,24 @@ if { $::env(ECO_STEP) eq "change" } {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_POST_SPEF)
   }
   report_state routed
+  # Nets that the repair changes are timed on their global routes. Where the
+  # detailed route of such nets takes detours that the global route does not
+  # have, the wire's resistance and capacitance per length are scaled for
+  # them (ECO_POST_RC_SCALE); the nets that the repair leaves keep their
+  # extracted parasitics.
+  set rc_scale [expr { [info exists ::env(ECO_POST_RC_SCALE)] ? $::env(ECO_POST_RC_SCALE) : 1 }]
+  if { $rc_scale != 1 } {
+    foreach command {set_layer_rc set_wire_rc} {
+      rename $command ${command}_unscaled
+      proc $command { args } "scaled_rc ${command}_unscaled $rc_scale {*}\$args"
+    }
+    source $::env(LAYER_PARASITICS_FILE)
+    foreach command {set_layer_rc set_wire_rc} {
+      rename $command {}
+      rename ${command}_unscaled $command
+    }
+    puts "eco11: wire resistance and capacitance of the nets that the repair changes scaled by $rc_scale"
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(FLOW_DIR)/hold_cells.tcl
   repair_design -verbose
@@ -919,19 +1050,44 @@ if { $::env(ECO_STEP) eq "change" } {
   step_done repair
 
   set masters_after [cell_masters]
+  # With ECO_POST_KEEP_SWAPS set, a cell whose new master has the old one's
+  # footprint (a threshold swap: the flavours differ only in the implant
+  # layers) is neither legalized nor a reason to route its nets again.
+  set keep_swaps [expr { [info exists ::env(ECO_POST_KEEP_SWAPS)] && $::env(ECO_POST_KEEP_SWAPS) }]
   set changed {}
+  set swapped {}
   dict for {name entry} $masters_after {
-    if { ![dict exists $masters_before $name] || [lindex [dict get $masters_before $name] 0] ne [lindex $entry 0] } {
+    if { ![dict exists $masters_before $name] } {
       dict set changed $name 1
+    } else {
+      set before [lindex [dict get $masters_before $name] 0]
+      if { $before ne [lindex $entry 0] } {
+        if { $keep_swaps && [footprint $before] eq [footprint [lindex $entry 0]] } {
+          dict set swapped $name 1
+        } else {
+          dict set changed $name 1
+        }
+      }
     }
+  }
+  if { $keep_swaps } {
+    puts "eco11: [dict size $swapped] cells swapped within their footprint keep their place and their nets' wiring"
   }
   set ::env(ECO_PAD_SITES) $::env(ECO_POST_PAD_SITES)
   legalize_only $changed
   set masters_after [cell_masters]
   set rerouted {}
   dict for {name pins} [net_pins] {
-    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+    if { ![dict exists $pins_before $name] } {
       dict set rerouted $name 1
+    } elseif { [dict get $pins_before $name] ne $pins } {
+      # pins that differ only in the master of a cell swapped within its
+      # footprint leave the net's wiring valid
+      set old [lmap pin [dict get $pins_before $name] { if { [dict exists $swapped [lindex $pin 0]] } { lreplace $pin 2 2 } else { set pin } }]
+      set new [lmap pin $pins { if { [dict exists $swapped [lindex $pin 0]] } { lreplace $pin 2 2 } else { set pin } }]
+      if { [lsort $old] ne [lsort $new] } {
+        dict set rerouted $name 1
+      }
     }
   }
   set crossing [nets_over_pins $changed $rerouted]
