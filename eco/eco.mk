@@ -27,9 +27,6 @@ ECO11_POST2_SETUP_MARGIN ?= 10
 # it changes (runs/r10_eco_round3.rst)
 ECO11_POST3_SETUP_MARGIN ?= 10
 ECO11_POST3_RC_SCALE ?= 1.7
-# the fourth round's setup margin: the third round's repair estimated +10 ps
-# and its route gave -23.7 ps (runs/r10_eco_round3.rst)
-ECO11_POST4_SETUP_MARGIN ?= 35
 
 ECO11_RUN = TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
   ECO_DIR=$(CURDIR)/eco ECO_SOURCE=$(ECO_RESULTS) ECO_PLAN=$(CURDIR)/$(ECO11_WORK)/plan.tcl \
@@ -138,30 +135,9 @@ $(ECO11_RESULTS)/6_0_eco11_post3.odb: $(ECO11_RESULTS)/6_0_eco11_changes3.tcl
 	  ECO_POST_OUT=6_0_eco11_post3.odb ECO_POST_CHANGES=6_0_eco11_changes3.tcl ECO_POST_KEEP_SWAPS=1 \
 	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post3 || { rm -f $@; exit 1; }
 
-$(ECO11_RESULTS)/6_0_eco11_routed4.odb: $(ECO11_RESULTS)/6_0_eco11_post3.odb
-	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post3.odb ECO_ROUTE_OUT=6_0_eco11_routed4.odb \
+$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post3.odb
+	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post3.odb ECO_ROUTE_OUT=6_1_fill.odb \
 	  RUN_LOG_NAME_STEM=6_0_eco11_post3_route || { rm -f $@; exit 1; }
-
-# the fourth round: as the third, at the setup margin that covers what the
-# third round's estimate lacked against its route
-$(ECO11_RESULTS)/6_0_eco11_routed4.spef: $(ECO11_RESULTS)/6_0_eco11_routed4.odb
-	$(ECO11_RUN) ECO_STEP=extract ECO_EXTRACT_IN=6_0_eco11_routed4.odb ECO_EXTRACT_OUT=6_0_eco11_routed4.spef \
-	  RUN_LOG_NAME_STEM=6_0_eco11_extract4 || { rm -f $@; exit 1; }
-
-$(ECO11_RESULTS)/6_0_eco11_changes4.tcl: $(ECO11_RESULTS)/6_0_eco11_routed4.spef
-	$(ECO11_RUN) ECO_STEP=resize ECO_POST_IN=6_0_eco11_routed4.odb ECO_POST_SPEF=6_0_eco11_routed4.spef \
-	  ECO_POST_CHANGES=6_0_eco11_changes4.tcl ECO_POST_SETUP_MARGIN=$(ECO11_POST4_SETUP_MARGIN) \
-	  ECO_POST_RC_SCALE=$(ECO11_POST3_RC_SCALE) ECO_PORT_LOADS=1 \
-	  RUN_LOG_NAME_STEM=6_0_eco11_resize4 || { rm -f $@; exit 1; }
-
-$(ECO11_RESULTS)/6_0_eco11_post4.odb: $(ECO11_RESULTS)/6_0_eco11_changes4.tcl
-	$(ECO11_RUN) ECO_STEP=post ECO_POST_IN=6_0_eco11_routed4.odb ECO_POST_SPEF=6_0_eco11_routed4.spef \
-	  ECO_POST_OUT=6_0_eco11_post4.odb ECO_POST_CHANGES=6_0_eco11_changes4.tcl ECO_POST_KEEP_SWAPS=1 \
-	  ECO_POST_PAD_SITES=$(ECO11_POST_PAD_SITES) RUN_LOG_NAME_STEM=6_0_eco11_post4 || { rm -f $@; exit 1; }
-
-$(ECO11_RESULTS)/6_1_fill.odb: $(ECO11_RESULTS)/6_0_eco11_post4.odb
-	$(ECO11_RUN) ECO_STEP=route ECO_ROUTE_IN=6_0_eco11_post4.odb ECO_ROUTE_OUT=6_1_fill.odb \
-	  RUN_LOG_NAME_STEM=6_0_eco11_post4_route || { rm -f $@; exit 1; }
 
 # final report, netlist, parasitics and GDS, then the timing after the ECO
 $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
@@ -169,7 +145,7 @@ $(ECO11_LOGS)/6_0_eco_report.log: $(ECO11_RESULTS)/6_1_fill.odb
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
 	TMPDIR=/tmp $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO11_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
-	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log resize2.log post2.log post2_route.log resize3.log post3.log post3_route.log resize4.log post4.log post4_route.log) $@
+	@-grep -hs '^eco' $(addprefix $(ECO11_LOGS)/6_0_eco11_,change.log route.log post.log post_route.log resize2.log post2.log post2_route.log resize3.log post3.log post3_route.log) $@
 
 eco11: flow-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO11_LOGS)/6_0_eco_report.log
