@@ -1,4 +1,4 @@
-Hold report of run R9 (commit 8470624), written by scripts/check_hold_buffers.tcl
+Hold report of run R10 (commit d0d0d77), written by scripts/check_hold_buffers.tcl
 through make hold-report from 6_final.odb and the sign-off timing of each mode and corner.
 
 Hold buffers
@@ -8,7 +8,7 @@ Hold buffers are the cells that hold repair inserts (hold<n>) and the HB delay c
 hold repair alone. Each counts in the class of the endpoints in its fan-out cone. A buffer whose
 cone reaches several classes (786 buffers) counts in the first of domain crossing, macro pin,
 scan path and other. Domain crossings are the pins that the functional constraints release from
-hold, with the first stages of the synchronizers. The share is of the 10172.3 um2
+hold, with the first stages of the synchronizers. The share is of the 10172.5 um2
 of standard cells, against the limit of 8%.
 
 ================ ======== =========== ==================
@@ -17,8 +17,8 @@ class            buffers  area (um2)  share of cell area
 domain crossing  29       2.96        0.03%
 macro pin        864      88.18       0.87%
 scan path        1923     196.14      1.93%
-other            371      37.82       0.37%
-total            3187     325.10      3.20%
+other            372      37.88       0.37%
+total            3188     325.16      3.20%
 ================ ======== =========== ==================
 
 Hold slack by endpoint class
@@ -32,27 +32,27 @@ from hold have no check and are not counted.
 mode  corner class           endpoints worst slack (ps) below zero
 ===== ====== =============== ========= ================ ==========
 func  SS     domain crossing 321       65.0             0
-func  SS     macro pin       714       77.4             0
-func  SS     scan path       9682      25.2             0
-func  SS     other           9480      28.1             0
+func  SS     macro pin       714       78.0             0
+func  SS     scan path       9682      23.5             0
+func  SS     other           9480      27.8             0
 func  TT     domain crossing 321       42.8             0
-func  TT     macro pin       714       36.7             0
-func  TT     scan path       9682      14.6             0
-func  TT     other           9480      17.6             0
+func  TT     macro pin       714       37.2             0
+func  TT     scan path       9682      14.4             0
+func  TT     other           9480      17.3             0
 func  FF     domain crossing 321       26.4             0
-func  FF     macro pin       714       10.0             0
-func  FF     scan path       9682      8.7              0
-func  FF     other           9480      10.7             0
+func  FF     macro pin       714       10.4             0
+func  FF     scan path       9682      8.4              0
+func  FF     other           9480      9.7              0
 shift SS     domain crossing 0         none             0
-shift SS     macro pin       714       77.4             0
-shift SS     scan path       9718      25.2             0
-shift SS     other           9496      28.1             0
+shift SS     macro pin       714       78.0             0
+shift SS     scan path       9718      23.5             0
+shift SS     other           9496      27.8             0
 shift TT     domain crossing 0         none             0
-shift TT     macro pin       714       36.7             0
-shift TT     scan path       9718      14.6             0
-shift TT     other           9496      17.6             0
+shift TT     macro pin       714       37.2             0
+shift TT     scan path       9718      14.4             0
+shift TT     other           9496      17.3             0
 shift FF     domain crossing 0         none             0
-shift FF     macro pin       714       10.0             0
-shift FF     scan path       9718      8.7              0
-shift FF     other           9496      10.7             0
+shift FF     macro pin       714       10.4             0
+shift FF     scan path       9718      8.4              0
+shift FF     other           9496      9.7              0
 ===== ====== =============== ========= ================ ==========

@@ -231,3 +231,15 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 4,135, 795, 572, 68, 11, 7, 7, 0 (router)
      - 6 cells added and 72 resized in the round; 10,172.3 (standard cells)
      - r9_eco_resize.rst
+   * - R10
+     - release 1.1: a third round of repair on R9's routed database (input ports' loads behind their buffers, the
+       changed nets' wire RC scaled by 1.7, threshold swaps kept in place), ECO of commit d0d0d77, at 12 threads;
+       a fourth round at a 35 ps margin tried and dropped (-47.2 ps after its route)
+     - GDS; sign-off run (``--record``), own checks, simulations, views
+     - -23.7 (func SS, sign-off, 10 endpoints)
+     - -125.8 (func SS, sign-off)
+     - func +23.5 (SS), +14.4 (TT), +8.4 (FF); shift the same
+     - 0 (global route)
+     - 996, 271, 178, 13, 0 (router)
+     - 3 cells added and 8 resized in the round, 8 port loads moved; 10,172.5 (standard cells)
+     - r10_eco_round3.rst

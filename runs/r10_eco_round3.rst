@@ -112,3 +112,25 @@ the global route does not show. Setup at SS stays a listed miss of 1.1 at round 
 remove it is a placement of the rotation's cells beside the update registers, or a change step that duplicates
 the two select drivers per bank before the first route; neither was tried, since each reruns the ECO from the
 change step (about five hours at 12 threads).
+
+The sign-off run
+----------------
+
+``signoff run signoff/kapok_trig_eco.toml --record --out build/signoff/kapok_trig_eco -j 8`` on R10's final
+database (round three), with signoff/pending holding the slack row alone, ran for 56 minutes::
+
+   OPEN  slack        35 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   SIGNOFF OPEN kapok_trig_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS in the functional mode is -23.7 ps, 10 of 20,128 endpoints missing by 125.8 ps in all, as in the
+flow's view. Hold is +23.5 ps (SS), +14.4 ps (TT) and +8.4 ps (FF) in both modes. The worst slew is 312.5 ps at
+``eco11_081771/A`` (SS), 287.9 ps (TT) and 299.4 ps (FF), and ``port_buffers`` finds no port that meets logic
+ahead of a buffer. Against 1.0 the ECO has added 2,191 cells, removed 1,426, resized 14 and moved 10, and
+rerouted 11,102 nets (goals 3,200, 300 and 12,000). IR drop is 1.72% (VDD) and 1.99% (VSS) at 86.7 mW. Beside it,
+on the same database: ``make own-checks`` passed (hold buffers 3.20%: crossing 0.03%, macro pin 0.87%, scan path
+1.93%, other 0.37%; core_clk 339.8 ps with 40.5 ps of skew, smp_clk 202.2 ps, macro clocks 3.4 to 16.2 ps ahead
+of their flops at SS; SLVT 7.40% of 73,286 cells; utilization 55.58%; keep-out clean), as did ``make scan-sim``
+(16 chains, 9,698 scan flops, 20 lockup latches), ``xprop-sim``, ``xprop-sim-netlist``, ``make views`` with
+``VIEWS_KEEPOUT_OPEN=1`` and ``make check-lef-release``. The worst paths per mode and corner are in
+runs/r10_worst_paths.rst and the classified hold report in runs/hold_report_1_1.rst.

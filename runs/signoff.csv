@@ -21,17 +21,17 @@ kapok_trig_eco,bench_decoded_mbps,6001.3
 kapok_trig_eco,bench_drop_fraction,0.2422
 kapok_trig_eco,bench_interpolators,6
 kapok_trig_eco,bench_trigger_latency_cycles,12.2
-kapok_trig_eco,cell_area_um2,10172.3
+kapok_trig_eco,cell_area_um2,10172.5
 kapok_trig_eco,core_area_um2,23928.2
 kapok_trig_eco,decoded_mbps_per_interpolator,1000.22
 kapok_trig_eco,die_area_um2,24604
 kapok_trig_eco,excepted_endpoints,1120
 kapok_trig_eco,exceptions,22
-kapok_trig_eco,hold_slack_ns,0.008703
+kapok_trig_eco,hold_slack_ns,0.008376
 kapok_trig_eco,max_delays_ns,1.5
 kapok_trig_eco,period_ns,1
-kapok_trig_eco,power_mw,86.6962
-kapok_trig_eco,setup_slack_ns,-0.053463
+kapok_trig_eco,power_mw,86.6965
+kapok_trig_eco,setup_slack_ns,-0.02368
 kapok_trig_eco,synth_cells,69448
 kapok_trig_eco,timed_endpoints,40544
-kapok_trig_eco,wire_length_um,437339
+kapok_trig_eco,wire_length_um,437160
