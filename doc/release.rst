@@ -10,8 +10,9 @@ in ``build/eco/src``. ``eco/eco.mk`` synthesizes the copy with 1.0's flow settin
 (``eco/netlist_eco.py``), and ``eco/eco.tcl`` replaces it in 1.0's routed database, stitches the new flops into
 the chains, repairs and routes incrementally. ``signoff/kapok_trig_eco.toml`` judges the result with the same
 locked limits, a [frozen] table whose start is 1.0's final database, equivalence against the synthesis of the
-patched RTL, and goals on the cells added and moved and the nets rerouted. The results come from run R7
-(runs/r7_eco_1_1.rst).
+patched RTL, and goals on the cells added and moved and the nets rerouted. The results come from run R10
+(runs/r10_eco_round3.rst), the ECO of commit d0d0d77, after runs R7 to R9 (runs/r7_eco_1_1.rst,
+runs/r8_eco_route.rst, runs/r9_eco_resize.rst).
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +46,21 @@ detailed route ended with 0 violations after 28 iterations (runs/r8_eco_route.rs
 extracted view was then -117.3 ps at SS, since the route took detours in the clusters. A repair on the routed
 database (R8c) and a second one by the whole resizer on global routes of every net (R9, runs/r9_eco_resize.rst)
 brought it to -74.5 and then -53.5 ps after their routes, each estimate before the route being 64 to 80 ps
-better than the route gave. R9's final database is 1.1's.
+better than the route gave. A third round (R10, runs/r10_eco_round3.rst) moved the new loads of input ports
+behind the ports' buffers, timed the nets that it changed with their wire RC scaled by 1.7, and kept the wiring of
+cells swapped within their footprint; after its route of 49 nets setup was -23.7 ps. A fourth round at a 35 ps
+margin routed 139 nets and made it -47.2 ps, and was dropped. R10's third round is 1.1's final database.
 
-``signoff run signoff/kapok_trig_eco.toml --record`` on it passed every check but two, which stay open in
-signoff/pending with their figures: slack (setup -53.5 ps at SS in the functional mode, 15 endpoints of the
-histogram's update registers, 370.2 ps in all) and electrical (slew 326.1 ps at one pin of the changed logic
-against 320 ps, and three input ports, axis_tready, core_rst_n and rd_rst_n, whose new loads hang ahead of the
-port's input buffer). Hold is +25.2 ps (SS), +14.6 ps (TT) and +8.7 ps (FF) in both modes.
+``signoff run signoff/kapok_trig_eco.toml --record`` on it passed every check but slack, which stays open in
+signoff/pending with its figure: setup -23.7 ps at SS in the functional mode, 10 endpoints of the histogram's
+update registers, 125.8 ps in all. Electrical, open in R9, passes: no input port meets logic ahead of its buffer,
+and the worst slew is 312.5 ps at SS. Hold is +23.5 ps (SS), +14.4 ps (TT) and +8.4 ps (FF) in both modes. The
+release run, ``signoff run signoff/kapok_trig_eco.toml --release`` on the same database after the record run,
+gave SIGNOFF FAIL with 29 checks passed and slack failed::
+
+   FAIL  slack        35 of 36 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL kapok_trig_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
 
 What was run on release 1.1:
 
@@ -100,21 +109,41 @@ What was run on release 1.1:
    * - ``signoff run signoff/kapok_trig_eco.toml --release`` on R9's final database, after the record run
      - SIGNOFF FAIL: 28 checks passed, the record's 20 figures equal; slack and electrical failed, since the
        release bars fail every open item (45 minutes at 12 cores)
+   * - R10's third round (port loads, wire RC scaled by 1.7, swaps in place) and its route
+     - +10.0 ps at SS before the route, 8 cells resized and 3 added, 8 port loads moved, 49 nets routed again;
+       the route clean after four iterations (49 minutes at 12 threads); -23.7 ps at SS after it, worst slew
+       312.5 ps
+   * - R10's fourth round at a 35 ps margin, dropped
+     - +33.7 ps before the route, 63 cells resized and 2 added, 139 nets routed again; -47.2 ps after the route
+   * - ``signoff run signoff/kapok_trig_eco.toml --record`` on R10's final database
+     - SIGNOFF OPEN: 28 checks passed, slack open; cells added 2,191, removed 1,426, resized 14, moved 10, nets
+       rerouted 11,102; IR drop 1.72% VDD and 1.99% VSS at 86.7 mW; 18 figures written to runs/signoff.csv
+       (56 minutes)
+   * - ``make own-checks`` on R10's final database
+     - PASS: hold buffers 3.20% (crossing 0.03%, macro pin 0.87%, scan path 1.93%, other 0.37%), core_clk
+       339.8 ps and skew 40.5 ps at SS, smp_clk 202.2 ps, macro clocks 3.4 to 16.2 ps ahead of their flops, SLVT
+       7.40% of 73,286 cells, utilization 55.58%, keep-out clean
+   * - ``make scan-sim``, ``xprop-sim``, ``xprop-sim-netlist`` on R10's final netlist
+     - PASS: 16 chains, 9,698 of 9,698 scan flops and 20 lockup latches traced and shifted; no control output
+       unknown after reset, on the patched RTL and on the netlist
+   * - ``make views`` with ``VIEWS_KEEPOUT_OPEN=1``, ``make check-lef-release`` on R10's final database
+     - PASS: Liberty for both modes at SS, TT and FF checked against the block's timing; the LEF has 1.0's
+       outline and 500 pins, and M1 to M7 open over the keep-out alone
+   * - ``signoff run signoff/kapok_trig_eco.toml --release`` on R10's final database, after the record run
+     - SIGNOFF FAIL: 29 checks passed, electrical among them and the record's 20 figures equal; slack failed, as
+       the release bars fail every open item (55 minutes at 8 jobs)
 
 Listed misses
 ~~~~~~~~~~~~~
 
-- Setup at SS: -53.5 ps in the functional mode on 15 histogram update registers, 370.2 ps in all, from
-  ``u_hist.level_offset_q[0]`` through the lane rotation (runs/r9_worst_paths.rst). Three attempts on the routed
-  database missed it (R8b -117.3 ps, R8c -74.5 ps, R9 -53.5 ps). Each repair fixed the failing nets, and the route
-  of the nets that it changed took detours in the strip above the bank row, where the rotation's select nets fan
-  out to nine or ten loads over 25 um. A fix places the rotation's cells beside the update registers that they
-  feed, or spreads the strip's cells before the route; neither was tried. The setup of at least 1.0's +5.5 ps is
-  missed with it.
-- Slew: 326.1 ps at ``eco11_081718/B`` at SS against Liberty's 320 ps, on the same logic.
-- Port buffers: the readout fix's new gates on ``axis_tready``, ``core_rst_n`` and ``rd_rst_n`` hang on the port
-  nets ahead of the input buffers that 1.0's flow placed, since the change list joins the nets of the patched
-  synthesis to the routed ones by name. The change step should move such loads behind the port's buffer.
+- Setup at SS: -23.7 ps in the functional mode on 10 histogram update registers, 125.8 ps in all, from
+  ``u_hist.level_offset_q[0]`` through the lane rotation (runs/r10_worst_paths.rst). Four attempts on the routed
+  database missed it (R8b -117.3 ps, R8c -74.5 ps, R9 -53.5 ps, R10 -23.7 ps), and a fourth round in R10 made it
+  -47.2 ps. Each repair fixed the failing nets, and the route of the nets that it changed took detours in the
+  strip above the bank row, where the rotation's two select nets fan out to ten loads over 25 um. A fix places
+  the rotation's cells beside the update registers that they feed, or duplicates the select drivers per bank in
+  the change step; neither was tried, since either reruns the ECO from its change step. The setup of at least
+  1.0's +5.5 ps is missed with it.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -139,6 +168,10 @@ Known weaknesses
   routes of every net in a session of its own and applying the list of changes to the routed database. The
   list joins nets and cells by name, and how R8c's first round, which ran the resizer on the routed database
   directly, avoided the crash was not found.
+- The change step joins the patched synthesis's nets to the routed ones by name, so its new loads of input ports
+  land ahead of the ports' buffers; only the third round's resize step moves them (``ECO_PORT_LOADS``). The wire
+  RC scale of 1.7 for the nets that a repair changes is the 90th percentile of one measurement, not a model of
+  the strip's detours: the third round's estimate was still 33.7 ps better than its route.
 - The ECO finds the changed logic by random simulation. The sign-off command's equivalence check found two
   registers that it had rebuilt with a falsely matched net; ``eco/changed_registers.txt`` names them, and they are
   rebuilt without reuse.

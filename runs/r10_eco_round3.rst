@@ -134,3 +134,16 @@ of their flops at SS; SLVT 7.40% of 73,286 cells; utilization 55.58%; keep-out c
 (16 chains, 9,698 scan flops, 20 lockup latches), ``xprop-sim``, ``xprop-sim-netlist``, ``make views`` with
 ``VIEWS_KEEPOUT_OPEN=1`` and ``make check-lef-release``. The worst paths per mode and corner are in
 runs/r10_worst_paths.rst and the classified hold report in runs/hold_report_1_1.rst.
+
+The release run
+---------------
+
+``signoff run signoff/kapok_trig_eco.toml --release --out build/signoff/kapok_trig_eco_release -j 8`` on the
+same database, after the record run, ran for 55 minutes::
+
+   FAIL  slack        35 of 36 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL kapok_trig_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
+
+The release bars fail every open item, so slack fails where the record run left it open; every other check,
+electrical among them, passed.
