@@ -256,12 +256,14 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 8 cells swapped to SL in place; 10,172.5 (standard cells)
      - r11_threshold_swaps.rst
    * - R12
-     - clean rebuild of commit ba14bb6 at 12 threads (``make eco11``), empty build folder and HOME
-     - 1.0's final database and ECO, 1.1's synthesis and change step; not past the change's detailed route
-     - as R6 and R8b (databases identical by SHA-1)
-     - as R6
-     - as R6
-     - as R6
-     - as R6
-     - as R6
-     - r11_threshold_swaps.rst (Not done)
+     - clean rebuild at 12 threads (``make eco11``), empty build folder and HOME, in parts across sessions:
+       commit ba14bb6, then commit 9767d2c from 1.1's patched copy on
+     - 1.0's final database and ECO; 1.1's synthesis, change step, its route, and the first two rounds on the routed database with their routes
+     - not timed; every database identical by SHA-1 to the saved one of R6 or R8 to R11
+     - not timed
+     - not timed
+     - 0 (global route)
+     - 17,472, 2,891, 1,938, 494 ... 0 after 28 iterations (as R8b); then 3,320, 696, 584, 72, 4, 1, 1, 0 (as
+       R9)
+     - as R6 and R11
+     - r12_clean_rebuild.rst

@@ -118,16 +118,10 @@ to the swap step for a cell with no SL master, which no cell of R11 met, so R11'
 Not done
 --------
 
-The chain from R6's database to R11 still has not run end to end from a clean checkout: R7 to R11 ran it a
-step at a time on saved results. A clean rebuild of commit ba14bb6 (``make eco11 FLOW_THREADS=12`` in a clean
-clone, empty build folder and HOME) was started beside R11's sign-off runs. Its databases were identical by
-SHA-1 to the saved ones at every stage compared::
+The chain from R6's database to R11 has not yet run end to end from a clean checkout: R7 to R11 ran it a step
+at a time on saved results. The clean rebuild in parts, R12 (runs/r12_clean_rebuild.rst), has so far given
+databases identical by SHA-1 to the saved ones through round two's route (``6_0_eco11_routed3.odb``). Round
+three, the swaps and the sign-off runs on the rebuilt databases have not run.
 
-   base/4_1_cts.odb  base/5_1_grt.odb  base/5_2_route.odb  base/6_1_fill.odb  eco/6_1_fill.odb
-   eco11/6_0_eco11_change.odb
-
-The change step's saved database came from R8b's run at 2 threads, so the step repeats across thread counts.
-The synthesis of the patched RTL differs only in the source paths in its attributes, and both netlist dumps,
-the change list and the plan are equal. The rebuild had not reached the end of the change's detailed route
-when this record was written, so the rounds after it, the swaps and the sign-off runs were not repeated. The swaps were weighed at the slow corner for setup only; the fast and typical
-corners' setup was read after them (+86.9 and +105.8 ps) and not targeted.
+The swaps were weighed at the slow corner for setup only. The fast and typical corners' setup was read after
+them (+86.9 and +105.8 ps) and not targeted.

@@ -1,0 +1,90 @@
+R12: clean rebuild of the 1.1 chain
+===================================
+
+R7 to R11 built release 1.1's layout a step at a time on saved results. R12 rebuilds it with make alone in a
+clean clone, with an empty build folder and an empty HOME, to show that the committed files give R11's layout
+again. The rebuild is ``make eco11 FLOW_THREADS=12``: 1.0's synthesis to GDS and its ECO, then 1.1's patched
+copy, its synthesis, the change step, the change's route, the three rounds on the routed database and the
+threshold swaps. All of it together is longer than an eight-hour session, so it ran in parts. Each part is the
+same command in the same clone. make starts at the first stage whose result is missing or older than its
+inputs, and a stage writes its database only when it ends, so a stage cut off by the end of a session runs
+again from its start.
+
+Parts
+-----
+
+The first part ran commit ba14bb6 from 09:37 and was cut off in the change's detailed route. Before the second
+part the clone was moved forward to commit 9767d2c. Its patch differs from ba14bb6's in the bench alone (the
+histogram run's dump with rd_clk at 2 GHz, commit c5be808), and make goes by dates, so the second part made the
+patched copy, its synthesis, the change list and the change step again before the route. Times of the second
+part, from the logs' dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - took
+   * - patched copy and synthesis
+     - 12:59
+     - 5 min
+   * - change step (``6_0_eco11_change.odb``)
+     - 13:07
+     - 7 min
+   * - the change's route (``6_0_eco11_routed.odb``)
+     - 15:40
+     - 2 h 33 min
+   * - extraction and the first round (``6_0_eco11_post.odb``)
+     - 15:47
+     - 7 min
+   * - its route (``6_0_eco11_routed2.odb``)
+     - 16:39
+     - 52 min
+   * - extraction, resizer and the second round (``6_0_eco11_post2.odb``)
+     - 16:51
+     - 12 min
+   * - its route (``6_0_eco11_routed3.odb``)
+     - 17:43
+     - 52 min
+
+Results
+-------
+
+Each database and change list was compared by SHA-1 with R11's saved one. An SPEF file was compared without
+its ``*DATE`` line, and a GDS by KLayout's ``LayoutDiff``, since both carry the time that they were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - against R11's
+   * - ``base/4_1_cts.odb``, ``base/5_1_grt.odb``, ``base/5_2_route.odb``, ``base/6_1_fill.odb`` (first part)
+     - identical
+   * - ``base/6_final.gds``
+     - identical in content (written again at the start of the second part)
+   * - ``eco/6_1_fill.odb``, 1.0's ECO (first part)
+     - identical
+   * - 1.1's synthesis (``eco11/1_2_yosys.v``)
+     - identical but for the source paths in its attributes; both netlist dumps and the plan identical
+   * - ``6_0_eco11_change.odb``
+     - identical in both parts; R11's came from R8b's run at 2 threads, so the step repeats across thread counts
+   * - ``6_0_eco11_routed.odb``, ``6_0_eco11_routed.spef``
+     - identical; the router's violation counts went 17,472, 2,891, 1,938, 494 ... 0 in 28 iterations, as in R8b
+   * - ``6_0_eco11_post.odb``
+     - identical
+   * - ``6_0_eco11_routed2.odb``, ``6_0_eco11_routed2.spef``
+     - identical
+   * - ``6_0_eco11_changes2.tcl``, ``6_0_eco11_post2.odb``
+     - identical
+   * - ``6_0_eco11_routed3.odb``
+     - identical
+
+Not done
+--------
+
+When this record was written the second part was in round three, which was then to be followed by its route,
+the threshold swaps, the final report and GDS. Those stages, and ``make signoff`` with both sign-off runs, the
+project's checks and the views on the rebuilt databases, have not run in R12. Until they have, 1.1 is not
+signed off in the project's sense, however close the saved results stand to it. The next part is the same
+``make eco11 FLOW_THREADS=12`` in the same clone, then ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record``.
+
