@@ -171,7 +171,7 @@ Listed misses
   a time on saved results, R8b's change step at 2 threads beside a route and every later step at 12. The clean
   rebuild R12, run in parts at 12 threads in one clean clone, gave databases identical by SHA-1 to the saved
   ones through 1.0's route and ECO, 1.1's change step, the change's route, the first two rounds with their
-  routes and round three's repair. It has not reached round three's route, the swaps or the sign-off runs.
+  routes and round three with its route. It has not reached the swaps or the sign-off runs.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -258,7 +258,7 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
    * - R12
      - clean rebuild at 12 threads (``make eco11``), empty build folder and HOME, in parts across sessions:
        commit ba14bb6, then commit 9767d2c from 1.1's patched copy on
-     - 1.0's final database and ECO; 1.1's synthesis, change step, its route, the first two rounds on the routed database with their routes, and round three's repair
+     - 1.0's final database and ECO; 1.1's synthesis, change step, its route, the first two rounds on the routed database with their routes, and round three with its route
      - not timed; every database identical by SHA-1 to the saved one of R6 or R8 to R11
      - not timed
      - not timed

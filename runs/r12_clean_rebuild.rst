@@ -49,6 +49,9 @@ part, from the logs' dates:
    * - extraction, resizer and the third round (``6_0_eco11_post3.odb``)
      - 17:53
      - 10 min
+   * - its route (``6_0_eco11_routed4.odb``)
+     - 18:40
+     - 47 min
 
 Results
 -------
@@ -83,12 +86,14 @@ its ``*DATE`` line, and a GDS by KLayout's ``LayoutDiff``, since both carry the 
      - identical
    * - ``6_0_eco11_changes3.tcl``, ``6_0_eco11_post3.odb``
      - identical
+   * - ``6_0_eco11_routed4.odb``
+     - identical
 
 Not done
 --------
 
-When this record was written the second part was in round three's route, which was then to be followed by the
-threshold swaps, the final report and GDS. Those stages, and ``make signoff`` with both sign-off runs, the
+When this record was written the second part had finished round three's route and was to go on with the
+extraction, the threshold swaps, the final report and GDS. Those stages, and ``make signoff`` with both sign-off runs, the
 project's checks and the views on the rebuilt databases, have not run in R12. Until they have, 1.1 is not
 signed off in the project's sense, however close the saved results stand to it. The next part is the same
 ``make eco11 FLOW_THREADS=12`` in the same clone, then ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record``.
