@@ -170,8 +170,8 @@ Listed misses
 - ``make signoff`` from a clean checkout has not rebuilt the ECO chain end to end. R7 to R11 ran it a step at
   a time on saved results, R8b's change step at 2 threads beside a route and every later step at 12. The clean
   rebuild R12, run in parts at 12 threads in one clean clone, gave databases identical by SHA-1 to the saved
-  ones through 1.0's route and ECO, 1.1's change step, the change's route, the first two rounds with their
-  routes and round three with its route. It has not reached the swaps or the sign-off runs.
+  ones from 1.0's route through 1.1's swaps and final database, and a GDS identical in content. Its ``make
+  signoff``, with both sign-off runs, had not ended when this note was written.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

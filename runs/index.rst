@@ -257,8 +257,9 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - r11_threshold_swaps.rst
    * - R12
      - clean rebuild at 12 threads (``make eco11``), empty build folder and HOME, in parts across sessions:
-       commit ba14bb6, then commit 9767d2c from 1.1's patched copy on
-     - 1.0's final database and ECO; 1.1's synthesis, change step, its route, the first two rounds on the routed database with their routes, and round three with its route
+       commit ba14bb6, then commit 9767d2c from 1.1's patched copy on, then 7dd60df (records alone) for the
+       last extraction, the swaps and the GDS
+     - 1.1's final database and GDS (``make eco11`` complete)
      - not timed; every database identical by SHA-1 to the saved one of R6 or R8 to R11
      - not timed
      - not timed

@@ -53,6 +53,27 @@ part, from the logs' dates:
      - 18:40
      - 47 min
 
+The second part ended at 18:41 in the extraction after round three's route, with its SPEF half written. The
+partial SPEF was removed by hand, since it was newer than its database and make would have taken it as done,
+and the third part ran the same command at 19:10 on commit 7dd60df (records alone since 9767d2c, so nothing
+was made again for it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - took
+   * - extraction (``6_0_eco11_routed4.spef``)
+     - 19:10
+     - 1 min
+   * - threshold swaps (``6_1_fill.odb``)
+     - 19:13
+     - 3 min
+   * - final database, SPEF, netlist, GDS and the ECO's report (``6_final.*``, ``6_0_eco_report.log``)
+     - 19:22
+     - 9 min
+
 Results
 -------
 
@@ -86,15 +107,17 @@ its ``*DATE`` line, and a GDS by KLayout's ``LayoutDiff``, since both carry the 
      - identical
    * - ``6_0_eco11_changes3.tcl``, ``6_0_eco11_post3.odb``
      - identical
-   * - ``6_0_eco11_routed4.odb``
+   * - ``6_0_eco11_routed4.odb``, ``6_0_eco11_routed4.spef``
      - identical
+   * - ``6_1_fill.odb``, ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+     - identical
+   * - ``6_final.gds``
+     - identical in content (``LayoutDiff`` gives a difference against 1.0's GDS, as it must)
 
 Not done
 --------
 
-When this record was written the second part had finished round three's route and was to go on with the
-extraction, the threshold swaps, the final report and GDS. Those stages, and ``make signoff`` with both sign-off runs, the
-project's checks and the views on the rebuilt databases, have not run in R12. Until they have, 1.1 is not
-signed off in the project's sense, however close the saved results stand to it. The next part is the same
-``make eco11 FLOW_THREADS=12`` in the same clone, then ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record``.
-
+With the third part the rebuilt 1.1 layout is R11's in every result. ``make signoff FLOW_THREADS=12
+SIGNOFF_ARGS=--record``, with both sign-off runs, the project's checks and the views on the rebuilt databases,
+started in the same clone at 19:27 and had not ended when this record was written. Until it has, 1.1 is not
+signed off in the project's sense.

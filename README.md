@@ -32,7 +32,7 @@ c5be808 gave SIGNOFF PASS with 30 checks passed (doc/release.rst). Its ECO chang
 cell and change no wire (R11, runs/r11_threshold_swaps.rst): setup at SS went from -23.7 ps in R10 to +12.4 ps.
 Hold is at least +8.4 ps at every corner in both modes. 1.1 is not yet signed off in the project's own sense,
 since `make signoff` from a clean checkout has not rebuilt the ECO chain end to end; R7 to R11 ran it a step at
-a time on saved results, and the clean rebuild R12 has reached the swaps.
+a time on saved results, and the clean rebuild R12 has rebuilt R11's final layout identical in every result, with `make signoff` on it still running.
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
 (24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
@@ -111,9 +111,9 @@ Open:
   hours at 12 threads after 1.0's build, so the whole run is longer than an eight-hour session, and the clean
   rebuild R12 runs it in parts: the same `make eco11 FLOW_THREADS=12` in one clean clone with an empty HOME,
   which starts at the first unfinished stage (runs/r12_clean_rebuild.rst). Its databases are identical by
-  SHA-1 to the saved ones through 1.0's route and ECO, 1.1's change step, the change's route and the first two
-  rounds with their routes and round three with its route (`6_0_eco11_routed4.odb`). The swaps, and `make
-  signoff` with both sign-off runs and the project's checks on the rebuilt databases have not run in it yet.
+  SHA-1 to the saved ones from 1.0's route through 1.1's swaps, final database, SPEF and netlist, and its GDS
+  is identical in content. `make signoff` with both sign-off runs and the project's checks on the rebuilt
+  databases has not ended in it yet.
 - Two mutants of 1.1 survive, the top bits of two long counters (DROP_COUNT bit 32, LOST_RECORDS bit 29), which
   need 2^32 drops or 2^29 lost records. The bench may not reach inside the design to preload them, and no
   register presets them.
