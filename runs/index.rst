@@ -259,12 +259,14 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - clean rebuild at 12 threads (``make eco11``), empty build folder and HOME, in parts across sessions:
        commit ba14bb6, then commit 9767d2c from 1.1's patched copy on, then 7dd60df (records alone) for the
        last extraction, the swaps and the GDS
-     - 1.1's final database and GDS (``make eco11`` complete)
-     - not timed; every database identical by SHA-1 to the saved one of R6 or R8 to R11
-     - not timed
-     - not timed
+     - GDS; ``make signoff`` (``--record``): SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks), own checks,
+       simulations, views
+     - +12.4 (func SS, sign-off, worst flop endpoint), as R11; every database identical by SHA-1 to the saved
+       one of R6 or R8 to R11
+     - 0
+     - func +23.5 (SS), +14.4 (TT), +8.4 (FF); shift the same
      - 0 (global route)
      - 17,472, 2,891, 1,938, 494 ... 0 after 28 iterations (as R8b); then 3,320, 696, 584, 72, 4, 1, 1, 0 (as
        R9)
-     - as R6 and R11
+     - as R6 and R11; 10,172.5 (standard cells)
      - r12_clean_rebuild.rst

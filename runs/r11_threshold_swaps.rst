@@ -118,10 +118,9 @@ to the swap step for a cell with no SL master, which no cell of R11 met, so R11'
 Not done
 --------
 
-The chain from R6's database to R11 has not yet run end to end from a clean checkout: R7 to R11 ran it a step
-at a time on saved results. The clean rebuild in parts, R12 (runs/r12_clean_rebuild.rst), has so far given
-databases identical by SHA-1 to the saved ones through round three's route (``6_0_eco11_routed4.odb``). The
-swaps and the sign-off runs on the rebuilt databases have not run.
+R7 to R11 ran the chain from R6's database a step at a time on saved results. The clean rebuild R12
+(runs/r12_clean_rebuild.rst) then made every database of it again, identical to R11's, and its ``make
+signoff`` gave SIGNOFF PASS for both configurations with every figure of this run.
 
 The swaps were weighed at the slow corner for setup only. The fast and typical corners' setup was read after
 them (+86.9 and +105.8 ps) and not targeted.

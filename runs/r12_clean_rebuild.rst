@@ -114,10 +114,71 @@ its ``*DATE`` line, and a GDS by KLayout's ``LayoutDiff``, since both carry the 
    * - ``6_final.gds``
      - identical in content (``LayoutDiff`` gives a difference against 1.0's GDS, as it must)
 
-Not done
+Sign-off
 --------
 
-With the third part the rebuilt 1.1 layout is R11's in every result. ``make signoff FLOW_THREADS=12
-SIGNOFF_ARGS=--record``, with both sign-off runs, the project's checks and the views on the rebuilt databases,
-started in the same clone at 19:27 and had not ended when this record was written. Until it has, 1.1 is not
-signed off in the project's sense.
+``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` then ran in the same clone on commit 7dd60df, from 19:27
+to 21:48 (2 h 21 min). make found every stage built and built nothing, except that it merged 1.0's GDS again
+(identical in content by ``LayoutDiff``). A first start at 19:23 found no lock folder beside the clone, so its
+lock check was not applicable. It was stopped after four minutes and started again with the locked limits
+beside the clone, where the lock check compared them. The two sign-off runs ended::
+
+   SIGNOFF PASS kapok_trig: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kapok_trig_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes the record. ``--record`` wrote runs/signoff.csv again
+with no change in either configuration's rows. Of the 112 figures of the 1.1 run, every one equals the release
+run of R11 (commit c5be808's bench) except the bench's simulation time, and the timing, slew and hold reports
+of both modes at SS, TT and FF are identical to that run's. The mutants are 30 of 30 and 18 of 20, where R11's
+record run, with the bench of commit d088d08, had 29 of 30.
+
+The project's checks that ``make signoff-eco`` runs after the sign-off command, on the rebuilt 1.1 database::
+
+   check_hold_buffers: PASS, 3.20% within 8.0%
+   core_clk insertion 339.8 ps, limit 350, at u_hist.count_drops_q[1]$_SDFF_PP0_/CLK
+   core_clk skew 40.5 ps, limit 80, from 299.3 to 339.8 ps over 7466 clock pins, mean 316.3 ps
+   smp_clk insertion 202.2 ps, limit 350, at u_capture.capture_q[249]$_DFF_N_/CLK
+   check_clocks: PASS
+   check_vt: PASS, SLVT is 7.41% of 73286 cells, limit 25.0%
+   check_keepout: PASS
+   SCAN PASS
+   XPROP PASS   (patched RTL)
+   XPROP PASS   (netlist)
+   check_lef_release: PASS, 500 pins as in the reference, 7 layers open over the keep-out 0 0 34.398 35.874 alone
+
+The views of both modes at SS, TT and FF matched the block's own timing within 0.00 ps for setup, hold, clock to
+output and insertion. ``make signoff-base`` ran the same checks on 1.0's database and every one passed (hold
+buffers 3.21%, core_clk 332.5 ps at SS, SLVT 7.12%, 16 chains shifted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R11 (step by step on saved results)
+     - R12 (clean rebuild)
+   * - setup, func SS, worst flop endpoint
+     - +12.4 ps
+     - +12.4 ps
+   * - hold, func and shift, SS / TT / FF
+     - +23.5 / +14.4 / +8.4 ps
+     - +23.5 / +14.4 / +8.4 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     - 2,191, 1,426, 17, 10; 11,102
+     - 2,191, 1,426, 17, 10; 11,102
+   * - hold buffers (crossing, macro pin, scan path, other)
+     - 3.20% (0.03, 0.87, 1.93, 0.37)
+     - 3.20% (0.03, 0.87, 1.93, 0.37)
+   * - IR drop VDD / VSS, power
+     - 1.72% / 1.99%, 86.7 mW
+     - 1.72% / 1.99%, 86.7 mW
+
+With this run 1.1 is signed off: one ``make signoff`` on results that make built from committed files in a clean
+clone gave SIGNOFF PASS for both configurations, and every project script passed.
+
+Not checked
+-----------
+
+The rebuild ran in three parts across sessions, in one clone, since the whole chain is longer than a session, so
+no single wall-clock time covers it. From the logs, 1.0's flow and ECO took about 2 h 30 min, 1.1's chain about
+6 h and the sign-off 2 h 21 min, all at 12 threads. Why make merges 1.0's GDS again at each start was not
+looked into; the merged layout is the same each time.

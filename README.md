@@ -23,16 +23,15 @@ the clock entry points. It is drawn from R6's and R11's final databases by `scri
 
 ## Status
 
-Release 1.0 (run R6, design of commit e2aee19) is signed off: `signoff run signoff/kapok_trig.toml --release`
-gave SIGNOFF PASS with 29 checks passed (doc/release.rst). Release 1.1's final database (run R11, ECO of commit
-d088d08) passes sign-off: `signoff run signoff/kapok_trig_eco.toml --record` gave SIGNOFF PASS with 29 checks
-passed, and `signoff run signoff/kapok_trig_eco.toml --release` on the same database with the bench of commit
-c5be808 gave SIGNOFF PASS with 30 checks passed (doc/release.rst). Its ECO changes the 1.0 routed database, routes the changed nets
-(R8b), repairs it in three rounds on the routed database (R8c to R10) and ends with threshold swaps that move no
-cell and change no wire (R11, runs/r11_threshold_swaps.rst): setup at SS went from -23.7 ps in R10 to +12.4 ps.
-Hold is at least +8.4 ps at every corner in both modes. 1.1 is not yet signed off in the project's own sense,
-since `make signoff` from a clean checkout has not rebuilt the ECO chain end to end; R7 to R11 ran it a step at
-a time on saved results, and the clean rebuild R12 has rebuilt R11's final layout identical in every result, with `make signoff` on it still running.
+Releases 1.0 and 1.1 are signed off. In run R12, a clean clone of commit 7dd60df rebuilt both with make from the
+committed files, and `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` gave SIGNOFF PASS for 1.0
+(`signoff/kapok_trig.toml`, 28 checks passed) and for 1.1 (`signoff/kapok_trig_eco.toml`, 29 checks passed),
+with every project script passing on both (runs/r12_clean_rebuild.rst). 1.1's ECO changes the 1.0 routed
+database, routes the changed nets (R8b), repairs it in three rounds on the routed database (R8c to R10) and ends
+with threshold swaps that move no cell and change no wire (R11, runs/r11_threshold_swaps.rst): setup at SS went
+from -23.7 ps in R10 to +12.4 ps. Hold is at least +8.4 ps at every corner in both modes. R12's databases are
+identical by SHA-1 to those of R6 and R8 to R11, and its GDS identical in content, so the figures below hold for
+both. The release runs are in doc/release.rst.
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
 (24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
@@ -44,10 +43,10 @@ runs/r6_worst_paths.rst come from it. Figures of 1.1 come from runs R10, the ECO
 routed database (runs/r9_eco_resize.rst, runs/r10_eco_round3.rst) and run R11, the threshold swaps of commit
 d088d08's `eco/` on it (runs/r11_threshold_swaps.rst), with `signoff run signoff/kapok_trig_eco.toml --record`
 and the project's own checks on R11's final database, and from the function checks of the release run with
-the bench of commit c5be808. The rows of runs/signoff.csv named
-kapok_trig are R6's, those named kapok_trig_eco R11's.
+the bench of commit c5be808. R12 (commit 7dd60df) repeated every one of them. The rows of runs/signoff.csv named
+kapok_trig are R6's, those named kapok_trig_eco R11's; R12's `--record` wrote both again unchanged.
 
-| target | specification | 1.0, measured in R6 | 1.1, measured in R11 | source |
+| target | specification | 1.0, measured in R6 | 1.1, measured in R11 and repeated in R12 | source |
 |---|---|---|---|---|
 | cells, synthesized by the flow | about 50,000, size check at most 100,500 | 69,350 at N_INTERP = 6; 72,521 in the final layout | 69,448 synthesized from the patched RTL; 2,191 added, 1,426 removed, 17 resized, 10 moved against 1.0, 11,102 nets rerouted (goal 12,000) | sign-off size and frozen, `make check-vt` |
 | setup at SS, 5% OCV, 30 ps uncertainty | met | func +5.5 ps (SS), +105.6 ps (TT), +86.8 ps (FF) at flop and macro endpoints, 0 ps at the lockup latches, which borrow; shift +1,737.5 ps and more | func +12.4 ps (SS) at a histogram update register, bank 2's read-modify-write path +12.6 ps; +105.8 ps (TT), +86.9 ps (FF); 0 ps at the lockup latches; shift +1,734.5 ps and more (R10 -23.7 ps before the swaps) | sign-off slack |
@@ -105,15 +104,13 @@ Closed in 1.1:
   `make check-lef-release` compares it with 1.0's: it fails on a pin moved by one track and passes on R6's
   database written open. The integration notes say what the chip may put there.
 
+- The clean rebuild R12: `make eco11 FLOW_THREADS=12`, then `make signoff FLOW_THREADS=12
+  SIGNOFF_ARGS=--record`, in one clean clone with an empty build folder and an empty HOME. The chain is longer
+  than an eight-hour session, so it ran in three parts, each the same command, which starts at the first
+  unfinished stage. Its databases are identical to the saved ones, and the sign-off runs gave SIGNOFF PASS for
+  both configurations with every project script passing (runs/r12_clean_rebuild.rst).
+
 Open:
-- `make signoff` from a clean checkout has not run the 1.1 chain end to end, so 1.1 is not signed off in the
-  project's sense. R8 to R11 ran it a step at a time on saved results. The ECO chain alone takes about five
-  hours at 12 threads after 1.0's build, so the whole run is longer than an eight-hour session, and the clean
-  rebuild R12 runs it in parts: the same `make eco11 FLOW_THREADS=12` in one clean clone with an empty HOME,
-  which starts at the first unfinished stage (runs/r12_clean_rebuild.rst). Its databases are identical by
-  SHA-1 to the saved ones from 1.0's route through 1.1's swaps, final database, SPEF and netlist, and its GDS
-  is identical in content. `make signoff` with both sign-off runs and the project's checks on the rebuilt
-  databases has not ended in it yet.
 - Two mutants of 1.1 survive, the top bits of two long counters (DROP_COUNT bit 32, LOST_RECORDS bit 29), which
   need 2^32 drops or 2^29 lost records. The bench may not reach inside the design to preload them, and no
   register presets them.
@@ -185,7 +182,10 @@ run on the globally placed database and the floorplan check.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models of release 1.0: bank pipeline and the arm, stop, dump and snapshot handshake (outside CI) |
 
-`make signoff` rebuilds every result from the committed files. It took 3 hours 42 minutes in R6 at 12 threads; its
+`make signoff` rebuilds every result from the committed files. It took 3 hours 42 minutes in R6 at 12 threads,
+before release 1.1. In R12 1.0's flow and ECO took about 2 h 30 min, 1.1's chain about 6 h and the two sign-off
+runs with the project's checks 2 h 21 min, so a whole run is longer than an eight-hour session; make resumes at
+the first unfinished stage. Its
 detailed route peaks near 28 GB, so nothing else large should run beside it. `python3
 scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out F` writes the worst paths.
 
