@@ -169,6 +169,14 @@ What was run on release 1.1:
    * - ``signoff run signoff/kapok_trig_eco.toml --release`` on R11's final database, after the record run
      - SIGNOFF PASS: 30 checks passed, the record's 20 figures equal; bench 12 runs in 25.6 s with commit
        c5be808's bench, lines 99.56%, branches 99.53%, mutants 30 of 30 and 18 of 20 (55 minutes at 8 jobs)
+   * - R12: ``make eco11 FLOW_THREADS=12`` in a clean clone, in three parts, then ``make signoff
+       FLOW_THREADS=12 SIGNOFF_ARGS=--record`` (commit 7dd60df)
+     - every database identical by SHA-1 to R11's, the GDS identical in content; SIGNOFF PASS for 1.0 with 28
+       checks passed and for 1.1 with 29, every figure of 1.1 equal to R11's release run but the bench's time;
+       own checks, scan shift, both four-state simulations, views and LEF check PASS on both (2 h 21 min)
+   * - R12: ``signoff run signoff/kapok_trig_eco.toml --release`` on R12's results, after its record run
+     - SIGNOFF PASS: 30 checks passed, the record's 20 figures equal; mutants 30 of 30 and 18 of 20 (68 minutes
+       at 7 jobs, beside 1.0's release run)
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -235,6 +243,11 @@ no view is rebuilt, no macro is a hardened block and no fault is listed. R6's ow
 FAIL on the same results, with 25 checks passed, because signoff/pending still listed R4's two misses, under which
 nothing failed any more. The rows were removed in commit 6f3d73d, and every project script passed on R6
 (runs/r6_closure.rst).
+
+Run R12 (runs/r12_clean_rebuild.rst) rebuilt 1.0 in a clean clone of commit 7dd60df with databases identical by
+SHA-1 to R6's. Its ``make signoff`` gave SIGNOFF PASS kapok_trig with 28 checks passed and every project script
+passing, and ``signoff run signoff/kapok_trig.toml --release`` on its results gave SIGNOFF PASS with 29 checks
+passed, the record's 20 figures equal.
 
 Deliverables
 ~~~~~~~~~~~~

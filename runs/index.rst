@@ -260,7 +260,7 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
        commit ba14bb6, then commit 9767d2c from 1.1's patched copy on, then 7dd60df (records alone) for the
        last extraction, the swaps and the GDS
      - GDS; ``make signoff`` (``--record``): SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks), own checks,
-       simulations, views
+       simulations, views; release runs of both (SIGNOFF PASS, 29 and 30 checks)
      - +12.4 (func SS, sign-off, worst flop endpoint), as R11; every database identical by SHA-1 to the saved
        one of R6 or R8 to R11
      - 0

@@ -172,6 +172,15 @@ buffers 3.21%, core_clk 332.5 ps at SS, SLVT 7.12%, 16 chains shifted).
      - 1.72% / 1.99%, 86.7 mW
      - 1.72% / 1.99%, 86.7 mW
 
+After it, ``signoff run --release`` of both configurations ran side by side in the clone on the same results,
+with seven jobs each, from 21:48 to 22:49 (1.0) and 22:56 (1.1). Both compared the record of runs/signoff.csv
+and ended::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS kapok_trig: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS kapok_trig_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 With this run 1.1 is signed off: one ``make signoff`` on results that make built from committed files in a clean
 clone gave SIGNOFF PASS for both configurations, and every project script passed.
 

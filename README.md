@@ -31,7 +31,8 @@ database, routes the changed nets (R8b), repairs it in three rounds on the route
 with threshold swaps that move no cell and change no wire (R11, runs/r11_threshold_swaps.rst): setup at SS went
 from -23.7 ps in R10 to +12.4 ps. Hold is at least +8.4 ps at every corner in both modes. R12's databases are
 identical by SHA-1 to those of R6 and R8 to R11, and its GDS identical in content, so the figures below hold for
-both. The release runs are in doc/release.rst.
+both. `signoff run --release` of both configurations on R12's results gave SIGNOFF PASS with 29 and 30 checks
+passed (doc/release.rst).
 
 The 1.0 RTL is frozen at commit `d11ac9b` and is locked. The outline is fixed at a die of 171.936 x 143.100 um
 (24,604 um2) and a core of 169.776 x 140.940 um. `N_INTERP` is 6, the setting nearest the planned size (see the
