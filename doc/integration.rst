@@ -14,7 +14,8 @@ and their shapes, the power grid and the clock trees as 1.0 had them. The new fl
 one macro clock buffer changed its threshold flavour. ``make signoff``
 builds 1.0 and then the ECO, and writes the 1.1 views into ``build/views_1_1`` with ``make views``, ``RESULTS``
 set to the ECO's results and ``VIEWS_KEEPOUT_OPEN=1``. The 1.1 views of run R11's final database
-(runs/r11_threshold_swaps.rst) were written and checked that way. Figures are from run R6 (release 1.0, commit
+(runs/r11_threshold_swaps.rst) were written and checked that way, and again on the identical database of the
+clean rebuild R12 (runs/r12_clean_rebuild.rst). Figures are from run R6 (release 1.0, commit
 e2aee19, runs/r6_closure.rst) unless a table names a 1.1 run, so the port timing in the tables is 1.0's, and
 1.1's own is in its Liberty models. The sign-off and release verdicts of both
 are recorded in *kapok_trig releases*. Ports, registers and transfers are given in
