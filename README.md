@@ -98,7 +98,7 @@ Closed in 1.1:
 - Electrical of 1.1, open in R9: the third round's resize step moves the logic loads of input ports behind the
   ports' buffers (axis_tready, core_rst_n, rd_rst_n and scan_mode, eight loads), and its repair takes the worst
   slew from 326.1 to 312.5 ps (runs/r10_eco_round3.rst).
-- `.ci/run` from a clean clone of commit a1f25d0 with an empty HOME passed in 28 minutes: the function checks of
+- `.ci/run` from a clean clone of commit 98e45c4 with an empty HOME passed in 25 minutes: the function checks of
   both releases (mutants among them) and the flow through global placement with the early sign-off run and the
   floorplan check.
 - The LEF of 1.1 is written open on M1 to M7 over the keep-out (`VIEWS_KEEPOUT_OPEN=1`), and
