@@ -32,13 +32,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# The outline was fixed at RTL freeze from 1.0's synthesis, and later releases
+# keep it, since the specification limits the die to 24,605 um2.
+export DIE_AREA = 0 0 171.936 143.100
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 # pins are placed with the floorplan, so the flow's own pin step is skipped
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(FLOW_DIR)/revision_pairs.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 

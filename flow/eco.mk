@@ -1,5 +1,6 @@
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/eco
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/kapok_trig/eco
+ECO_VARIANT ?= $(FLOW_VARIANT_MAIN)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/kapok_trig/$(ECO_VARIANT)
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/config.mk \
   flow/hold_cells.tcl flow/layer_rc.tcl flow/macro_clock_buffers.tcl $(wildcard constraints/*.sdc)
 
@@ -7,7 +8,7 @@ ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.t
 # writes its own results, so that the routed database is kept. Each step is
 # an openroad session of its own, so that the detailed route runs without
 # the timing data in memory.
-FLOW_MAKE_ECO = $(FLOW_MAKE_PNR) FLOW_VARIANT=eco
+FLOW_MAKE_ECO = $(FLOW_MAKE_PNR) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN = TMPDIR=/tmp $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(FLOW_RESULTS)
 
 # repair targets on extracted wires

@@ -1,7 +1,41 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 6
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/base
+FLOW_VARIANT_MAIN ?= rel20
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/$(FLOW_VARIANT_MAIN)
+
+# Release 2.0's sources: 1.0's frozen RTL, bench and model with the patches of
+# 1.1, 1.2 and 2.0 applied in that order, and cases from the patched model.
+SRC ?= build/src
+RELEASE_PATCHES = eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch
+
+.PHONY: src
+src: $(SRC)/.patched
+
+$(SRC)/.patched: $(RELEASE_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py model/murphi/* models/*.sv)
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -a rtl tb model models tests $(SRC)/
+	for patch in $(RELEASE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(SRC) < $$patch || exit 1; \
+	done
+	cd $(SRC) && python3 model/gen_cases.py --out tests/cases
+	touch $@
+
+# The flow reads its own copy of the RTL, in which a file is renewed only when
+# its content changes, so that a change to the bench or the model alone does
+# not start the flow again.
+FLOW_RTL = build/flow_rtl
+
+$(FLOW_RTL)/.copied: $(SRC)/.patched
+	mkdir -p $(FLOW_RTL)
+	for file in $(SRC)/rtl/*.sv; do \
+	  cmp -s $$file $(FLOW_RTL)/$${file##*/} || cp $$file $(FLOW_RTL)/ || exit 1; \
+	done
+	for file in $(FLOW_RTL)/*.sv; do \
+	  test -e $(SRC)/rtl/$${file##*/} || rm $$file; \
+	done
+	touch $@
 
 # The platform's barred cells plus the flops that have no scan twin. The
 # platform overrides this list unless it is given on make's command line.
@@ -15,23 +49,24 @@ FLOW_DONT_USE_PNR = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_AS
 # that a parallel make looks for too early.
 FLOW_MAKE_BASE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS)
+  NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT_MAIN) \
+  VERILOG_FILES="$$(echo $(CURDIR)/$(FLOW_RTL)/*.sv)"
 FLOW_MAKE = $(FLOW_MAKE_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_MAKE_PNR = $(FLOW_MAKE_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE_PNR)"
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final
-flow-synth:
+flow-synth: $(FLOW_RTL)/.copied
 	TMPDIR=/tmp $(FLOW_MAKE) synth
 
-flow-floorplan:
+flow-floorplan: $(FLOW_RTL)/.copied
 	TMPDIR=/tmp $(FLOW_MAKE) floorplan
 
 # global placement with the chains stitched, as far as integration checks go
-flow-gp:
+flow-gp: $(FLOW_RTL)/.copied
 	TMPDIR=/tmp $(FLOW_MAKE) floorplan
 	TMPDIR=/tmp $(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
-flow-place:
+flow-place: $(FLOW_RTL)/.copied
 	TMPDIR=/tmp $(FLOW_MAKE) place
 
 

@@ -37,12 +37,11 @@ while { 1 } {
 if { [env_var_exists_and_non_empty DIE_AREA] } {
   lassign $::env(DIE_AREA) - - die_width die_height
   utl::info FLW 701 "Outline fixed by DIE_AREA at $die_width x $die_height um."
-} else {
-  set margin $::floorplan::core_margin
-  set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-  set ::env(CORE_AREA) [list $margin $margin \
-    [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 }
+set margin $::floorplan::core_margin
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin \
+  [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 
 set free [free_area $die_width $die_height]
 utl::info FLW 702 [format "Cells %.1f um2 with %d flops at scan area, macros %.1f um2." \
