@@ -27,7 +27,7 @@ PLACED ?= $(BASE_RESULTS)/3_3_place_gp.odb
 
 # continuous integration: the test command of the README
 ci:
-	$(MAKE) -j 2 --output-sync=target function ci-flow
+	$(MAKE) -j 3 --output-sync=target function bench-n10 ci-flow
 
 ci-flow: early check-floorplan
 

@@ -6,7 +6,7 @@ XPROP_RTL ?= rtl
 XPROP_NETLIST ?=
 XPROP_DESIGN ?= design.json
 
-.PHONY: scan-sim xprop-sim xprop-sim-netlist
+.PHONY: scan-sim xprop-sim xprop-sim-netlist bench-n10
 
 # shift through every chain of the stitched netlist
 scan-sim:
@@ -22,3 +22,9 @@ xprop-sim:
 # unknown that the RTL's if and case statements would hide is seen.
 xprop-sim-netlist:
 	XPROP_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v XPROP_WORK=$(SIM_WORK)/xprop_netlist scripts/xprop_sim.sh
+
+# the bench at N_INTERP = 10, where a word can complete two symbols
+BENCH_N10_TESTS ?= latency
+bench-n10: src
+	SRC=$(SRC) DESIGN=design_2_0.json TESTS="$(BENCH_N10_TESTS)" BENCH_WORK=$(SIM_WORK)/bench_n10 \
+	  SIM_THREADS=$(SIM_THREADS) scripts/bench_n10.sh
