@@ -293,7 +293,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4B540200
+     - 0x4B540300
      - [7:0] metal revision, [15:8] base revision, [31:16] prefix 0x4B54
    * - 0x004
      - CONFIG
@@ -415,7 +415,7 @@ Register map
      - HOLDOFF_DROPS
      - RO
      - 0
-     - matches in holdoff while armed
+     - matches of a pattern enabled in TRIG_CTRL, in holdoff while armed
    * - 0x0A8
      - DECODE_ERRORS
      - RO
@@ -497,6 +497,11 @@ ID tells software which release it is talking to. Its fields are constant and ar
      - 0x02
      - 0x00
      -
+   * - 2.0
+     - 0x4B540300
+     - 0x03
+     - 0x00
+     -
 
 Each metal-revision bit is wired to either the TIEHI or the TIELO of its own pair, which stand side by side, so a
 metal-only change sets a bit by moving its wire from the TIELO to the TIEHI of its pair, and clears it by the
@@ -504,10 +509,13 @@ reverse move.
 
 CTRL.single disarms the trigger after one pulse. STATUS.dump_refused is sticky and is cleared by
 CMD.clear_counters. STATUS reads 0x00000004 during the clear sweep that follows core reset and 0 after it.
+STATUS.dumping is set from a dump's start until it has read its 1024 words. Between one operation ending and the
+next pending one starting, the pending bit shows alone for one core cycle.
 
 EXCESS_CROSSINGS, EXTRA_HITS, LOST_RECORDS, TRIGGER_COUNT, HOLDOFF_DROPS and DECODE_ERRORS are 32-bit and saturate
 at 0xFFFFFFFF. CMD.clear_counters zeroes them, SYMBOL_COUNT and STATUS.dump_refused. It leaves FRAME_COUNT, which
 numbers the frames, and SAMPLE_TOTAL and DROP_COUNT, which a clear sweep zeroes. Core reset zeroes every counter.
+TRIGGER_COUNT counts at the core edge that raises trg_pulse.
 
 SAMPLE_TOTAL and DROP_COUNT are 48-bit. A read of the LO register returns bits 31:0 and latches bits 47:32 into the
 HI register, so reading LO and then HI gives one consistent value. A read of HI returns the bits latched at the last
@@ -546,10 +554,6 @@ stable KI for every KP are given in the specification (Loop gains).
      - 5 to 9
      - 8 to 15
 
-At any setting, a frequency offset between the data and the sample clock makes the slicer lose or repeat a bit
-where the word boundary passes a bit centre. The symbols up to the next comma then decode wrongly, and most of
-them count in DECODE_ERRORS.
-
 Readout stream
 --------------
 
@@ -558,9 +562,10 @@ high until axis_tready, with tdata and tlast stable. tvalid may be low between b
 interleaved.
 
 An event packet is sent while CTRL.event_en = 1, records are waiting and no dump packet is due. It carries n
-records, the number waiting when its header is sent, at most 16, in the order they were written. A record is
-available a few rd cycles after it is written. CTRL.event_en reaches the readout through a synchronizer, so a
-change takes effect between packets a few rd cycles after the write.
+records, the number waiting when its header is sent, at most 16, in the order they were written. Within an event
+packet, records follow at one every two rd cycles while axis_tready is high. A record is available a few rd cycles
+after it is written. CTRL.event_en reaches the readout through a synchronizer, so a change takes effect between
+packets a few rd cycles after the write.
 
 A dump packet is sent for each dump. Its headers carry SAMPLE_TOTAL and DROP_COUNT as they were when the dump
 started, which is after every counted sample has reached its bin. Its data words follow in phase-amplitude order.
@@ -655,7 +660,7 @@ Requests that meet
    * - clear while running
      - clear_pending. The sweep starts after stop, once the three drain cycles have passed
    * - dump while running, including stop and dump in one write
-     - refused. STATUS.dump_refused is set and nothing else changes
+     - refused. STATUS.dump_refused is set, a stop in the same write acts, and nothing else changes
    * - dump while a clear runs, or dump and clear in one write
      - dump_pending. The dump starts when the sweep ends, and reads the cleared histogram
    * - clear while a dump runs
@@ -695,7 +700,7 @@ Requests that meet
    * - a match while disarmed
      - no pulse and no count
    * - two symbols in one core cycle each completing a pattern
-     - one pulse, with trg_index the slot of the earlier symbol
+     - one pulse, with trg_index the slot of the earlier symbol that completes a pattern enabled in TRIG_CTRL
    * - reset during a transfer
      - see `Resets at the ports`_
 
@@ -736,7 +741,8 @@ Resets at the ports
      - no change
      - no change
      - acq_ready low
-     - tvalid low at once with no trailer. Waiting records are discarded and a dump in progress ends
+     - tvalid low from the second rd_clk edge after rd_rst_n falls, with no trailer. Waiting records are
+       discarded and a dump in progress ends
      - no change
 
 Each port accepts a transfer again in its first cycle in which the logic behind it is out of reset: axil_awready

@@ -277,9 +277,10 @@ them waits for the interpolators, so the CDR loop delay does not enter the trigg
 csr_axil's ID register carries the revision of the block, with its fields and each release's value given in
 *kapok_trig interface*. The base revision is a constant of the RTL. The metal revision comes from ``revision_code``
 (instance ``u_csr.u_revision``), which holds a TIEHI and a TIELO side by side for each bit, both kept through
-synthesis. Each bit's net runs from one cell of its pair into the read logic, so a change in metal alone can set or
-clear the bit. ID is read on cfg_clk, so these paths have the 2 ns period. The bench of release 1.2 reads ID after
-every reset that it applies and checks each field on its own.
+synthesis and by the flow's tie repair. The flow places the eight pairs in one row under the read-data pins, fixed
+before global placement. Each bit's net runs from one cell of its pair into the read logic, so a change in metal
+alone can set or clear the bit. ID is read on cfg_clk, so these paths have the 2 ns period. The bench reads ID
+after every reset that it applies and checks each field on its own.
 
 Sample capture and mesochronous FIFO
 ------------------------------------
@@ -352,8 +353,12 @@ Each interpolator is a 4-stage restoring divider.
 
 The fraction is ``frac = min(floor(64 * num / den), 63)``. Because the pair straddles the threshold, the fraction
 lies in [0, 1). The crossing lies ``(j - 1) + frac / 64`` sample periods after sample 0 of its word. The output
-``pos = 64 * slot + frac - 64`` (11 bits) is the same time relative to ``s[-1]``, in 1/64 sample. Each
-interpolator has a clock gate that is closed while no valid crossing is in its pipeline.
+``pos = 64 * slot + frac`` (11 bits) is the same time relative to ``s[-1]``, in 1/64 sample. Each interpolator has
+a clock gate that is closed while no valid crossing is in its pipeline.
+
+A THRESHOLD write can reach the interpolators while a crossing found under the old value is in flight, and the
+pair then need not straddle ``thr``. ``num`` and ``den`` are 8-bit, so such a pair gives
+``frac = min(floor(64 * (num mod 256) / den), 63)``.
 
 NCO and loop
 ------------
@@ -365,11 +370,12 @@ next word to reach the slicer.
 For each valid word leaving to the slicer, slot k gets ``p[k] = phi + k * freq`` (mod 1), and ``phi`` then
 advances by ``32 * freq``. Invalid words do not advance it. The slot's 6-bit phase is ``phase6[k] = p[k][15:10]``.
 
-The phase detector takes each interpolator result as it arrives, about 10 cycles after its word. With
-``phase0`` the sample-0 phase of that word (kept in a short history), the NCO phase at the crossing is
-``phase0 + ((pos - 64) * freq) >>> 6``, and the error ``e`` is that phase read as a signed value in [-0.5, 0.5)
-UI, since transitions belong at phase 0. ``E`` is the sum of the errors of one word's crossings. Because ``e`` is
-the phase at a transition, the loop subtracts the correction, with arithmetic shifts set by LOOP_GAIN:
+The phase detector takes each interpolator result as it arrives, about 10 cycles after its word. With ``phase0``
+and ``freq`` the sample-0 phase and the frequency of that word (kept in a short history), the NCO phase at the
+crossing is ``phase0 + ((pos - 64) * freq) >>> 6``, and the error ``e`` is that phase read as a signed value in
+[-0.5, 0.5) UI, since transitions belong at phase 0. ``E`` is the sum of the errors of one word's crossings.
+Because ``e`` is the phase at a transition, the loop subtracts the correction, with arithmetic shifts set by
+LOOP_GAIN:
 
 * ``phi <= phi + 32 * freq - (E >>> KP)``, modulo 2^16,
 * ``freq_acc <= freq_acc - (E >>> KI)``, modulo 2^24.
@@ -383,10 +389,11 @@ from that word's crossings. The reference model (``loop_delay = 14``) applies th
 first to the phases of valid word n + 14, which matches the RTL for a stream in which every word is valid.
 
 CMD.nco_load sets ``phi`` to NCO_PHASE and ``freq`` to NCO_FREQ before the next valid word reaches the slicer,
-and core reset loads the same values. With both paths off the NCO is open loop and the phase of slot k of the n-th
-valid word after the load is exactly ``NCO_PHASE + (32 n + k) * NCO_FREQ`` (mod 1). NCO_FREQ_NOW reads the
-current ``freq``. The lowest rate in the test plan is 1 Gb/s (NCO_FREQ = 0x0800) and the highest is
-``N_INTERP`` Gb/s (``N_INTERP`` x 0x0800, 0x3000 at 6 Gb/s).
+and core reset loads the same values. Corrections from words before the load that are still in the loop are
+discarded. With both paths off the NCO is open loop and the phase of slot k of the n-th valid word after the load
+is exactly ``NCO_PHASE + (32 n + k) * NCO_FREQ`` (mod 1). NCO_FREQ_NOW reads the current ``freq``. The lowest
+rate in the test plan is 1 Gb/s (NCO_FREQ = 0x0800) and the highest is ``N_INTERP`` Gb/s (``N_INTERP`` x 0x0800,
+0x3000 at 6 Gb/s).
 
 Loop gains
 ~~~~~~~~~~
@@ -589,11 +596,13 @@ Decode and frames
 
 Bits are in transmission order ``abcdei fghj``, ``a`` first. comma_align searches all ten offsets for K28.5
 (0011111010 or 1100000101 in that order) and locks the symbol boundary at the first comma (STATUS.aligned). It
-realigns at any later comma found at another offset. After core reset the search reads nine zero bits ahead of
-the first bit, so a stream that begins with the last eight or nine bits of 0011111010 aligns on it. Two decoders take up to two symbols per cycle. Each symbol
-carries its byte, a K flag, an error flag (code or running disparity), and the slot of its last bit.
-DECODE_ERRORS counts errored symbols (32-bit, saturating), and SYMBOL_COUNT counts symbols decoded without error
-(32-bit, wrapping).
+realigns at any later comma found at another offset. At a realignment, bits before the comma that were not in a
+symbol decoded from earlier words are dropped, and the comma is the next symbol. After core reset the search reads
+nine zero bits ahead of the first bit, so a stream that begins with the last eight or nine bits of 0011111010
+aligns on it. Two decoders take up to two symbols per cycle. Each symbol carries its byte, a K flag, an error flag
+(code or running disparity), and the slot of its last bit. The comma that aligns or realigns the symbols sets the
+running disparity, so it decodes without error at either disparity. DECODE_ERRORS counts errored symbols (32-bit,
+saturating), and SYMBOL_COUNT counts symbols decoded without error (32-bit, wrapping).
 
 K27.7 (0xFB) starts a frame (SOF), K29.7 (0xFD) ends it (EOF), and K28.5 is idle. FRAME_COUNT increments at each
 SOF, so the first frame after reset is frame 1 and 0 means that no frame has started. It wraps modulo 2^32,
@@ -608,7 +617,8 @@ with a non-zero mask. Pattern p matches a frame when every header byte b up to `
 ``(byte ^ VALUE[b]) & MASK[b] == 0``, and it fires in the cycle in which byte ``last(p)`` is decoded. A pattern
 whose masks are all zero never fires, and a header that ends before ``last(p)`` gives no match. The match event
 carries the set of matching patterns, the frame count and the slot of the symbol's last bit. When two symbols
-decoded in one cycle each complete a pattern, one event is formed with both patterns and the earlier slot.
+decoded in one cycle each complete a pattern, one event is formed with both patterns and the slot of the earlier
+symbol that completes a pattern enabled in TRIG_CTRL.
 
 trigger_ctrl is armed by CMD.arm or acq_arm and disarmed by CMD.stop or acq_stop, or after one trigger when
 CTRL.single = 1. A match event with a pattern enabled in TRIG_CTRL, while armed and outside holdoff, sets
@@ -658,8 +668,11 @@ frame so far (whether enabled for triggering or not) and whether the header was 
 
 The records go to a 64 x 64 two-clock SRAM (``event_ram``), written on core_clk and read on rd_clk. A record that
 finds 64 unread records is lost and counts LOST_RECORDS. The write pointer advances at the core edge after the
-record's write, so a read that follows the pointer never meets a write in progress. Records are written only
-while CTRL.event_en = 1.
+record's write, so a read that follows the pointer never meets a write in progress.
+
+Hits while CTRL.event_en = 0 are ignored. They take no record and count no EXTRA_HITS. A held record is written
+only if CTRL.event_en = 1 when its write falls. Otherwise it is not written and counts neither LOST_RECORDS nor
+EXTRA_HITS.
 
 Eye histogram
 -------------
@@ -1091,7 +1104,8 @@ of the first placement. M1 to M7 carry signals.
 Spare cells
 -----------
 
-From release 1.2 the layout carries spare groups, so that a later fix can be made in metal alone. A group holds
+Release 1.2's layout carries spare groups, added by its ECO on 1.1's final database, so that a later fix can be
+made in metal alone. Release 2.0 is laid out again from synthesis and has no spare groups. A group holds
 the cells below, all LVT, with every input (clock pins too) on the net of its own TIELO and every output unloaded.
 No spare is on a scan chain, and every spare cell and tie net is dont_touch, so that no repair takes one.
 
