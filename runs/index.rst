@@ -282,3 +282,14 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
        corner misses (DRC, sampled windows)
      - 1,568 spare cells and 27 revision cells added; 10,368.5 (standard cells)
      - r13_eco_1_2.rst
+   * - R14
+     - release 2.0 (``make signoff``, ``--record``) from synthesis, flow at 12 threads, sign-off at 13, commit
+       575b59c
+     - GDS; sign-off run SIGNOFF PASS (28 checks); every own check of 2.0 passed
+     - -34.6 at placement (ideal clocks); +12.9 (func SS, sign-off, worst flop endpoint)
+     - -8,628 at placement; 0 at sign-off
+     - func +26.3 (SS), +16.6 (TT), +6.4 (FF); shift the same
+     - 0 (global route)
+     - 25,375, 3,915, 3,067, 82, 7, 6, 6, 0 (router); 0 at sign-off
+     - 10,160.0 (standard cells)
+     - r14_release_2_0.rst

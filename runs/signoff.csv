@@ -17,6 +17,24 @@ kapok_trig,setup_slack_ns,0
 kapok_trig,synth_cells,69350
 kapok_trig,timed_endpoints,40496
 kapok_trig,wire_length_um,408257
+kapok_trig_2_0,bench_decoded_mbps,6001.3
+kapok_trig_2_0,bench_drop_fraction,0.2422
+kapok_trig_2_0,bench_interpolators,6
+kapok_trig_2_0,bench_trigger_latency_cycles,12.2
+kapok_trig_2_0,cell_area_um2,10160
+kapok_trig_2_0,core_area_um2,23928.2
+kapok_trig_2_0,decoded_mbps_per_interpolator,1000.22
+kapok_trig_2_0,die_area_um2,24604
+kapok_trig_2_0,excepted_endpoints,1118
+kapok_trig_2_0,exceptions,22
+kapok_trig_2_0,hold_slack_ns,0.006395
+kapok_trig_2_0,max_delays_ns,1.5
+kapok_trig_2_0,period_ns,1
+kapok_trig_2_0,power_mw,86.6722
+kapok_trig_2_0,setup_slack_ns,0
+kapok_trig_2_0,synth_cells,70014
+kapok_trig_2_0,timed_endpoints,40476
+kapok_trig_2_0,wire_length_um,416941
 kapok_trig_eco,bench_decoded_mbps,6001.3
 kapok_trig_eco,bench_drop_fraction,0.2422
 kapok_trig_eco,bench_interpolators,6
