@@ -8,18 +8,14 @@ reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT 
 shift mode, the netlist, the SPEF and the SDC of both modes. It checks every Liberty model against the block's own
 timing in the model's mode and corner.
 
-Release 1.1 is an ECO on release 1.0's routed layout (runs/r7_eco_1_1.rst): the slicer's carry, the readout's
-abort flag and the histogram's lane order, about 2,100 cells added and 1,400 removed, with the outline, the pins
-and their shapes, the power grid and the clock trees as 1.0 had them. The new flops hang on existing leaves, and
-one macro clock buffer changed its threshold flavour. ``make signoff``
-builds 1.0 and then the ECO, and writes the 1.1 views into ``build/views_1_1`` with ``make views``, ``RESULTS``
-set to the ECO's results and ``VIEWS_KEEPOUT_OPEN=1``. The 1.1 views of run R11's final database
-(runs/r11_threshold_swaps.rst) were written and checked that way, and again on the identical database of the
-clean rebuild R12 (runs/r12_clean_rebuild.rst). Figures are from run R6 (release 1.0, commit
-e2aee19, runs/r6_closure.rst) unless a table names a 1.1 run, so the port timing in the tables is 1.0's, and
-1.1's own is in its Liberty models. The sign-off and release verdicts of both
-are recorded in *kapok_trig releases*. Ports, registers and transfers are given in
-*kapok_trig interface*, and the function behind them in *kapok_trig specification*.
+Release 2.0 is the current layout, built by ``make signoff`` from synthesis with 1.0's floorplan, pin, grid
+and clock scripts and the outline of the RTL freeze, so its outline, pin places and grid are 1.0's (run R14,
+runs/r14_release_2_0.rst). ``make views`` writes its views into ``build/views``. Releases 1.1 and 1.2 were ECOs
+on 1.0's and 1.1's layouts and are built at commit 071c66b. Figures below are from run R6 (release 1.0, commit
+e2aee19, runs/r6_closure.rst) unless a table names another run, so the port timing in the tables is 1.0's, and
+2.0's own is in its Liberty models and in *kapok_trig releases*, which also records the sign-off and release
+verdicts. Ports, registers and transfers are given in *kapok_trig interface*, and the function behind them in
+*kapok_trig specification*.
 
 Views
 -----
@@ -1173,14 +1169,21 @@ interface*.
      - 0x4B540200
      - 2
      - 0
+   * - 2.0
+     - 0x4B540300
+     - 3
+     - 0
 
-Release 1.2 holds a tie pair for each metal-revision bit K, ``u_csr.u_revision.pair[K].u_low`` (TIELOx1) with
-``u_csr.u_revision.pair[K].u_high`` (TIEHIx1) to its right in the same row, beside the read-data flops. Bit K's net
-(``eco12_revision_K_low`` in 1.2) runs from the L pin of the low cell into the read logic. A change sets the bit by
-moving that wire's end to the H pin of the high cell, which drives nothing in 1.2. ``make check-revision`` reads
-the bits that a layout encodes and compares the ID with the RTL's.
+Releases 1.2 and 2.0 hold a tie pair for each metal-revision bit K, ``u_csr.u_revision.pair[K].u_low`` (TIELOx1)
+with ``u_csr.u_revision.pair[K].u_high`` (TIEHIx1) to its right in the same row. In 1.2 the pairs stand beside the
+read-data flops. In 2.0 the flow places the eight pairs in one row under the read-data pins, near (104.0, 141.2) um,
+before global placement. Bit K's net runs from the L pin of the low cell into the read logic. A change sets the bit
+by moving that wire's end to the H pin of the high cell, which drives nothing. ``make check-revision`` reads the
+bits that a layout encodes and compares the ID with the RTL's.
 
-The spare groups of *kapok_trig specification* (Spare cells) give each fix its gates within the reach given there.
+Release 2.0 has no spare groups, so a metal-only change of 2.0 can set its revision bits but has no spare gates.
+The rest of this section applies to 1.2's layout. The spare groups of *kapok_trig specification* (Spare cells) give
+each fix its gates within the reach given there.
 A change takes a spare off its group's tie net and wires it in. A spare flop is clocked from the leaf net of the
 flops whose logic it joins, gated or free, so that it stops and runs with them. A spare taken for logic near the
 histogram's clear or dump must therefore not use a gated update leaf, which is stopped while clear and dump run. The

@@ -1,9 +1,112 @@
 kapok_trig releases
 ===================
 
-Releases 1.0 and 1.1 of kapok_trig are signed off. Release 1.2, which adds spare cells and a metal-programmable
-revision field as an ECO on 1.1's final database, is built (run R13) but not signed off: its routing and DRC
-checks find spacing misses beside the new wiring.
+Release 2.0 of kapok_trig is signed off, as are releases 1.0 and 1.1. Release 1.2, which adds spare cells and a
+metal-programmable revision field as an ECO on 1.1's final database, is built (run R13) but not signed off: its
+routing and DRC checks find spacing misses beside the new wiring. Release 2.0 is a new layout from synthesis of
+1.2's RTL with three corrections, and replaces the chain of ECOs in the build.
+
+Release 2.0
+-----------
+
+Release 2.0 takes 1.0's frozen RTL with ``eco/release_1_1.patch``, ``eco/release_1_2.patch`` and
+``eco/release_2_0.patch`` through the whole flow, from synthesis to the ECO stage on the routed database, with
+the floorplan, grid, clock and repair scripts of 1.0 and the outline of the RTL freeze (171.936 x 143.100 um).
+Its patch corrects three faults that every earlier release has:
+
+* The loop's integral correction reached the slot phases and the phase advance one word after the proportional
+  correction, so the stable loop gains were narrower than the specification's tables. The slot frequency and its
+  multiples are now registered from the corrected frequency, and both corrections of a word reach the slot phases
+  of the word 14 cycles behind it.
+* A record held for its frame's header was written when the header completed even if CTRL.event_en had gone to 0
+  meanwhile. It is now dropped and counts nowhere.
+* Where two symbols completed patterns in one word, trg_index took the first symbol's slot even when TRIG_CTRL did
+  not enable that symbol's pattern. It now takes the earlier symbol that completes an enabled pattern.
+
+ID reads 0x4B540300. The revision field's tie pairs are kept through the flow's tie repair and placed in one row
+under the read-data pins. 2.0 has no spare groups. Run R14 (runs/r14_release_2_0.rst) built it with ``make
+signoff FLOW_THREADS=13 SIGNOFF_ARGS=--record`` on commit 575b59c, the flow at 12 threads, which also gave
+runs/hold_report_2_0.rst, runs/r14_worst_paths.rst and runs/images/layout_2_0.png.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - target
+     - specification
+     - 2.0, measured in R14
+   * - cells
+     - about 50,000, size check at most 100,500
+     - 70,014 synthesized (64,231 without buffers and ties), 73,121 in the final layout
+   * - setup at SS, 5% OCV, 30 ps uncertainty
+     - met
+     - func +12.9 ps (SS), +104.7 ps (TT), +86.2 ps (FF) at flop, macro and port endpoints, and 0 ps at the
+       lockup latches, which borrow. Shift +1,736.1 ps and more
+   * - hold at SS, TT and FF
+     - met, +5 ps aim
+     - func and shift +26.3 ps (SS), +16.6 ps (TT), +6.4 ps (FF)
+   * - hold buffers by endpoint class
+     - under 8% of cell area
+     - 3.19% (crossing 0.04%, macro pin 0.90%, scan path 1.95%, other 0.30%), runs/hold_report_2_0.rst
+   * - core_clk insertion and skew
+     - 350 ps, 80 ps
+     - 345.6 ps and 59.3 ps at SS
+   * - macro clock lead over launching flops
+     - 0 to 20 ps (plan)
+     - 1.1 to 18.1 ps on all 18 pins at SS
+   * - smp_clk insertion
+     - 350 ps
+     - 201.9 ps at SS
+   * - slew
+     - Liberty's 320 ps
+     - 285.8 ps (SS), 266.0 ps (TT), 277.5 ps (FF) at the worst pin
+   * - trigger latency
+     - 16 core cycles at most
+     - 12.2 cycles
+   * - decoded line rate per interpolator
+     - 990 Mb/s at least
+     - 1,000.2 Mb/s (6,001.3 Mb/s with 6)
+   * - SLVT share
+     - 25% of cells at most
+     - 7.06%
+   * - static IR drop
+     - 3% per rail
+     - 1.73% VDD, 2.00% VSS, at 86.7 mW
+   * - die area
+     - 24,605 um2 at most
+     - 24,604 um2
+   * - starting utilization
+     - 53%
+     - 53.17% at the floorplan, 55.52% final
+   * - keep-out
+     - no cell, no signal wire
+     - none on M1 to M7
+
+The sign-off run gave::
+
+   SIGNOFF PASS kapok_trig_2_0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with 0 router violations, 0 DRC markers outside the rules that stock blocks break in the 54 sampled windows, LVS
+clean, the bench's 12 runs and 24 gate-level runs passing, 99.56% of lines and 99.53% of branches covered, and 30
+of 30 mutants caught over all modules and 18 of 20 in control logic. The two survivors are 1.1's long-counter
+bits (a DROP_COUNT segment's bit 5 and LOST_RECORDS bit 29). The release run, ``signoff run
+signoff/kapok_trig_2_0.toml --release`` on the same database after the record run, gave SIGNOFF PASS with 29
+checks passed (record 20 of 20), in about an hour.
+
+Every project check passed on R14's final database: hold buffers by class, clocks, SLVT share, keep-out,
+``make check-revision`` (eight pairs side by side at y = 141.210 um, ID 0x4B540300 in the layout and the RTL),
+which fails on bit 3 left folded (``make check-revision-fault``), the scan shift simulation through 16 chains and 9,682 scan flops, both four-state simulations, and the views,
+whose Liberty models match the block's timing within 0.00 ps and whose LEF matches the GDS within 0.0 nm.
+
+Known weaknesses of 2.0:
+
+- core_clk insertion is 345.6 ps at SS, 4.4 ps inside the 350 ps limit, where 1.0 had 17.5 ps.
+- Hold at FF is +6.4 ps, above the +5 ps aim by 1.4 ps.
+- The twelve bench runs took 43 s in the sign-off run, beside other checks, over the 40 s aim.
+- The trg_index test acts only at N_INTERP = 10, where two symbols can complete in one word. The sign-off bench
+  builds the top at 6, so ``make bench-n10`` runs it on a copy of the RTL with that default, in CI and beside
+  sign-off's bench.
+- There are no spare groups, so a metal-only change of 2.0 can set its revision bits only.
 
 Results
 -------
@@ -583,12 +686,17 @@ Known weaknesses
 Building and checking
 ---------------------
 
-The test command of continuous integration is ``make ci``, which ``.ci/run`` calls. ``make signoff`` rebuilds
-every result from the committed files. It took 3 hours 42 minutes in R6 at 12 threads, before release 1.1. In R12
-1.0's flow and ECO took about 2 h 30 min, 1.1's chain about 6 h and the two sign-off runs with the project's
-checks 2 h 21 min, so a whole run is longer than an eight-hour session. make resumes at the first unfinished
-stage. The detailed route peaks near 28 GB, so nothing else large should run beside it. ``python3
-scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out F`` writes the worst paths.
+The test command of continuous integration is ``make ci``, which ``.ci/run`` calls. ``make signoff`` builds
+release 2.0 from the committed files: the patched copy of the sources, synthesis, the flow to GDS, the ECO stage on
+the routed database, the sign-off run and the project's checks. make resumes at the first unfinished stage. The
+detailed route peaks near 28 GB, so nothing else large should run beside it. ``python3 scripts/worst_paths.py
+build/signoff/kapok_trig_2_0/timing --run R --commit C --out F`` writes the worst paths.
+
+The chains of releases 1.0, 1.1 and 1.2 (the 1.0 flow from rtl/ alone, ``eco/eco.mk`` with ``eco/eco.tcl``,
+``eco/eco12.mk`` with ``eco/eco12.tcl``, ``eco/spare_plan.py``, ``eco/def_hold.py`` and
+``eco/revision_eco.py``, and the configurations ``signoff/kapok_trig.toml``, ``signoff/kapok_trig_eco.toml`` and
+``signoff/kapok_trig_eco12.toml``) stay in the tree outside the build and CI. ``make signoff`` at commit 071c66b
+runs them, in about 12 hours.
 
 .. list-table::
    :header-rows: 1
@@ -597,43 +705,36 @@ scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out 
    * - command
      - what it does
    * - ``make ci``
-     - everything that CI runs: the sign-off command's lock, design, bench, coverage and mutants checks of both
-       releases beside the flow through global placement, then the early sign-off run on the globally placed
-       database and the floorplan check
+     - everything that CI runs: the sign-off command's lock, design, bench, coverage and mutants checks of release
+       2.0 and the bench at N_INTERP = 10, beside the flow through global placement, then the early sign-off run
+       on the globally placed database and the floorplan check
+   * - ``make src``
+     - the patched copy of RTL, bench, model and cases in build/src (1.0 with the patches of 1.1, 1.2 and 2.0)
    * - ``make function``
-     - ``signoff run signoff/kapok_trig.toml --only lock,design,bench,coverage,mutants``
+     - ``signoff run signoff/kapok_trig_2_0.toml --only lock,design,bench,coverage,mutants``
+   * - ``make bench-n10``
+     - the bench's latency run at N_INTERP = 10, where a word can complete two symbols
    * - ``make place``
-     - synthesis, floorplan, scan swap, power grid, global placement and scan stitching
+     - synthesis, floorplan, revision tie pairs, scan swap, power grid, global placement and scan stitching
    * - ``make final``
      - the whole flow to GDS: placement, clock trees, routing, fill
    * - ``make eco``
      - the ECO on the routed database: threshold-flavour swaps, and repair with a detailed route where they fall
        short
    * - ``make signoff``
-     - ``make signoff-base``, then ``make signoff-eco``
-   * - ``make signoff-base``
-     - release 1.0: the flow and its ECO, ``signoff run signoff/kapok_trig.toml``, the own checks, the
+     - ``make eco``, then ``signoff run signoff/kapok_trig_2_0.toml``, the own checks, the revision check, the
        simulations and the views
-   * - ``make signoff-eco``
-     - release 1.1: the patched copy, its synthesis, the ECO on 1.0's routed database, ``signoff run
-       signoff/kapok_trig_eco.toml``, the own checks, the simulations, the views with the LEF open over the
-       keep-out, and the LEF against 1.0's
-   * - ``make eco-src``
-     - the patched copy of RTL, bench, model and cases in build/eco/src
-   * - ``make function-eco``
-     - lock, design, bench, coverage and mutants of release 1.1
-   * - ``make model-eco``
-     - the Murphi models of release 1.1 (outside CI)
-   * - ``make picture-eco``
-     - the layout picture of release 1.1 with the ECO's cells marked
    * - ``make own-checks``
      - hold buffers by class, clock insertion and skew, macro clock leads, SLVT share, keep-out and utilization
+   * - ``make check-revision``, ``make check-revision-fault``
+     - each metal-revision bit from its own tie pair into the read logic, and the ID in the layout against the
+       RTL's, and the same check on a copy with bit 3 left folded, which must fail
    * - ``make scan-sim``, ``make xprop-sim``, ``make xprop-sim-netlist``
      - scan shift and four-state simulations
    * - ``make views``
      - GDS, LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF and SDC, each checked, in build/views
    * - ``make hold-report RUN= COMMIT=``
-     - the classified hold report from a sign-off run, as runs/hold_report.rst
+     - the classified hold report from a sign-off run
    * - ``make report-timing``
      - slack of a stage's database at one corner and mode
    * - ``make early``
@@ -641,13 +742,14 @@ scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out 
    * - ``make check-floorplan``
      - utilization, keep-out, pins, macros, layers and chains of the placed design
    * - ``make picture``
-     - the layout picture from the final database
+     - the layout picture from the final database, runs/images/layout_2_0.png
    * - ``make grid-estimate``
      - static drop of a trial grid (``GRID=``) on a routed database, with an earlier sign-off run's power
    * - ``make cases``
-     - regenerates ``tests/cases/`` from the reference model
+     - regenerates the cases of the patched copy from its reference model
    * - ``make model``
-     - the Murphi models of release 1.0: bank pipeline and the arm, stop, dump and snapshot handshake (outside CI)
+     - the Murphi models of the patched copy: bank pipeline and the arm, stop, dump and snapshot handshake with
+       the readout (outside CI)
 
 .. list-table::
    :header-rows: 1
@@ -677,11 +779,11 @@ scripts/worst_paths.py build/signoff/kapok_trig/timing --run R --commit C --out 
      - the floorplan check, the own sign-off checks, the scan and four-state simulations, the hand-off views, the
        hold report, the worst paths and the layout picture
    * - eco/
-     - release 1.1: the patch to RTL, bench, model and cases, its design description, and the ECO that takes the
-       1.0 routed database to 1.1
+     - the patches of releases 1.1, 1.2 and 2.0 to RTL, bench and model, and the ECO chains of 1.1 and 1.2, which
+       run at commit 071c66b
    * - signoff/
-     - the sign-off configurations of 1.0 (kapok_trig.toml) and of the 1.1 ECO (kapok_trig_eco.toml), and the
-       specification's limits
+     - the sign-off configuration of 2.0 (kapok_trig_2_0.toml), those of 1.0, 1.1 and 1.2 (kapok_trig.toml,
+       kapok_trig_eco.toml, kapok_trig_eco12.toml), the specification's limits and the pending list
    * - doc/
      - the specification, the interface, the design review, the integration notes and this release note
    * - runs/
