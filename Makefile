@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-SIGNOFF_CONFIG := signoff/kapok_trig_2_0.toml
+SIGNOFF_CONFIG := signoff/kapok_trig_2_1.toml
 # The sign-off command runs make of its own, which must not inherit the job
 # server of a parallel make here.
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
@@ -61,7 +61,7 @@ report-placed: flow-place
 # the README's picture of the final layout
 picture: eco
 	PLACED_ODB=$(RESULTS)/6_final.odb CELLS_OUT=build/cells.txt openroad -no_init -exit -no_splash scripts/dump_cells.tcl
-	/usr/bin/python3 scripts/layout_picture.py build/cells.txt runs/images/layout_2_0.png
+	/usr/bin/python3 scripts/layout_picture.py build/cells.txt runs/images/layout_2_1.png
 
 # clock trees, routing, fill and GDS
 cts: flow-cts
@@ -81,7 +81,7 @@ report-timing:
 # an earlier sign-off run and the feed points of the sign-off configuration.
 GRID ?= flow/pdn.tcl
 GRID_DB ?= $(RESULTS)/6_final.odb
-GRID_POWER ?= build/signoff/kapok_trig_2_0/power/instances.tsv
+GRID_POWER ?= build/signoff/kapok_trig_2_1/power/instances.tsv
 FEEDS = python3 -c 'import sys, tomllib; print(" ".join(f"{x} {y}" for _, x, y in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["sources"][sys.argv[1]]))'
 grid-estimate:
 	mkdir -p build/grid_estimate
@@ -93,10 +93,10 @@ grid-estimate:
 # routed database included, every check of the sign-off command, then the
 # project's own checks. Each part runs even when an earlier one fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS = XPROP_RTL=$(SRC)/rtl XPROP_DESIGN=design_2_0.json
+SIGNOFF_CHECKS = XPROP_RTL=$(SRC)/rtl XPROP_DESIGN=design_2_1.json
 signoff: eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig_2_0 -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/kapok_trig_2_1 -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-revision || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \

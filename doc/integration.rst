@@ -1173,15 +1173,20 @@ interface*.
      - 0x4B540300
      - 3
      - 0
+   * - 2.1
+     - 0x4B540400
+     - 4
+     - 0
 
-Releases 1.2 and 2.0 hold a tie pair for each metal-revision bit K, ``u_csr.u_revision.pair[K].u_low`` (TIELOx1)
+Releases 1.2, 2.0 and 2.1 hold a tie pair for each metal-revision bit K, ``u_csr.u_revision.pair[K].u_low`` (TIELOx1)
 with ``u_csr.u_revision.pair[K].u_high`` (TIEHIx1) to its right in the same row. In 1.2 the pairs stand beside the
-read-data flops. In 2.0 the flow places the eight pairs in one row under the read-data pins, near (104.0, 141.2) um,
+read-data flops. In 2.0 and 2.1 the flow places the eight pairs in one row under the read-data pins, near (104.0, 141.2) um,
 before global placement. Bit K's net runs from the L pin of the low cell into the read logic. A change sets the bit
 by moving that wire's end to the H pin of the high cell, which drives nothing. ``make check-revision`` reads the
 bits that a layout encodes and compares the ID with the RTL's.
 
-Release 2.0 has no spare groups, so a metal-only change of 2.0 can set its revision bits but has no spare gates.
+Releases 2.0 and 2.1 have no spare groups, so a metal-only change of either can set its revision bits but has no
+spare gates.
 The rest of this section applies to 1.2's layout. The spare groups of *kapok_trig specification* (Spare cells) give
 each fix its gates within the reach given there.
 A change takes a spare off its group's tie net and wires it in. A spare flop is clocked from the leaf net of the

@@ -502,6 +502,11 @@ ID tells software which release it is talking to. Its fields are constant and ar
      - 0x03
      - 0x00
      -
+   * - 2.1
+     - 0x4B540400
+     - 0x04
+     - 0x00
+     -
 
 Each metal-revision bit is wired to either the TIEHI or the TIELO of its own pair, which stand side by side, so a
 metal-only change sets a bit by moving its wire from the TIELO to the TIEHI of its pair, and clears it by the

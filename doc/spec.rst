@@ -1105,7 +1105,7 @@ Spare cells
 -----------
 
 Release 1.2's layout carries spare groups, added by its ECO on 1.1's final database, so that a later fix can be
-made in metal alone. Release 2.0 is laid out again from synthesis and has no spare groups. A group holds
+made in metal alone. Releases 2.0 and 2.1 are laid out again from synthesis and have no spare groups. A group holds
 the cells below, all LVT, with every input (clock pins too) on the net of its own TIELO and every output unloaded.
 No spare is on a scan chain, and every spare cell and tie net is dont_touch, so that no repair takes one.
 

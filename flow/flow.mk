@@ -1,13 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 6
-FLOW_VARIANT_MAIN ?= rel20
+FLOW_VARIANT_MAIN ?= rel21
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/$(FLOW_VARIANT_MAIN)
 
-# Release 2.0's sources: 1.0's frozen RTL, bench and model with the patches of
-# 1.1, 1.2 and 2.0 applied in that order, and cases from the patched model.
+# Release 2.1's sources: 1.0's frozen RTL, bench and model with the patches of
+# 1.1, 1.2, 2.0 and 2.1 applied in that order, and cases from the patched model.
 SRC ?= build/src
-RELEASE_PATCHES = eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch
+RELEASE_PATCHES = eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch eco/release_2_1.patch
 
 .PHONY: src
 src: $(SRC)/.patched

@@ -26,5 +26,5 @@ xprop-sim-netlist:
 # the bench at N_INTERP = 10, where a word can complete two symbols
 BENCH_N10_TESTS ?= latency
 bench-n10: src
-	SRC=$(SRC) DESIGN=design_2_0.json TESTS="$(BENCH_N10_TESTS)" BENCH_WORK=$(SIM_WORK)/bench_n10 \
+	SRC=$(SRC) DESIGN=design_2_1.json TESTS="$(BENCH_N10_TESTS)" BENCH_WORK=$(SIM_WORK)/bench_n10 \
 	  SIM_THREADS=$(SIM_THREADS) scripts/bench_n10.sh

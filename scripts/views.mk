@@ -175,8 +175,8 @@ check-lef-release: $(LEF_RELEASE) scripts/check_lef_release.tcl | $(VIEWS_DIR)/l
 
 # classified hold report of a run, from its database and its sign-off timing
 HOLD_DB ?= $(RESULTS)/6_final.odb
-HOLD_TIMING ?= build/signoff/kapok_trig_2_0/timing
-HOLD_REPORT ?= runs/hold_report_2_0.rst
+HOLD_TIMING ?= build/signoff/kapok_trig_2_1/timing
+HOLD_REPORT ?= runs/hold_report_2_1.rst
 hold-report:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "hold-report: set RUN and COMMIT, the run's name and commit" >&2; exit 1; }
 	DB=$(HOLD_DB) HOLD_TIMING=$(HOLD_TIMING) HOLD_REPORT=$(HOLD_REPORT) RUN=$(RUN) COMMIT=$(COMMIT) \
