@@ -4,7 +4,38 @@ kapok_trig releases
 Release 2.0 of kapok_trig is signed off, as are releases 1.0 and 1.1. Release 1.2, which adds spare cells and a
 metal-programmable revision field as an ECO on 1.1's final database, is built (run R13) but not signed off: its
 routing and DRC checks find spacing misses beside the new wiring. Release 2.0 is a new layout from synthesis of
-1.2's RTL with three corrections, and replaces the chain of ECOs in the build.
+1.2's RTL with three corrections, and replaced the chain of ECOs in the build. Release 2.1 mends one more fault
+of the event recorder and is what the build now makes, but it is not signed off: run R15 routed it, and the ECO
+stage's detailed route on that layout did not converge.
+
+Release 2.1
+-----------
+
+Release 2.1 takes 1.0's frozen RTL with the patches of 1.1, 1.2 and 2.0 and ``eco/release_2_1.patch`` through
+the whole flow, with 2.0's scripts, settings and outline. Its patch mends the event recorder's treatment of a
+header that ends early. Every earlier release took a frame's header as over only at byte 7 or at an EOF, so a
+first hit that came after a header had ended early at a K symbol or an errored symbol was held until the
+frame's EOF or the next SOF, and so was a hit already held when the header ended. Since 2.0, a held record whose
+release falls while CTRL.event_en = 0 is not written, so the record was lost whenever recording was switched off
+in that time. In 2.1 field_match gives its header state to the recorder, which takes the header as over at byte
+7, at an EOF or at an early end, as *kapok_trig specification* (Event records) requires. The reference model is
+mended in the same way. ID reads 0x4B540400.
+
+The mask run and the latency run (at N_INTERP = 6, and at 10 through ``make bench-n10``) check the rule on four
+frames whose header ends early at a K28.5 or an invalid code group, with the record read during a pause of
+3,000 invalid words inside the frame and recording switched off before the EOF in every other frame. Each run
+fails on 2.0's RTL and passes on 2.1's (runs/r15_release_2_1.rst). ``make function`` on commit c68baad passed,
+with the two long-counter mutant survivors of 1.1.
+
+Run R15 built 2.1 with ``make eco FLOW_THREADS=12`` on commit c68baad. Synthesis gave 69,245 cells, the floorplan
+52.73% utilization, and the detailed route ended clean in seven iterations (25,212 to 0 violations, 96 minutes).
+On the routed, extracted database the flow's view read setup -0.7 ps at SS, hold +20.6 ps at SS and +4.8 ps at
+FF, and 18 slew or capacitance misses at FF, so the ECO stage added two hold cells and one buffer and retuned two
+macro clock buffers. Its detailed route of the changed nets stopped at 1,073 violations after about two hours,
+with M1 and M2 spacing markers that the router did not reduce, and was ended. Release 2.1 therefore has no final
+database, and its sign-off run, the project's checks, the simulations on its netlist and its views have not been
+run. signoff/pending lists the open stage. Release 2.0 remains the signed-off layout and has the fault that 2.1
+mends.
 
 Release 2.0
 -----------
@@ -687,16 +718,18 @@ Building and checking
 ---------------------
 
 The test command of continuous integration is ``make ci``, which ``.ci/run`` calls. ``make signoff`` builds
-release 2.0 from the committed files: the patched copy of the sources, synthesis, the flow to GDS, the ECO stage on
+release 2.1 from the committed files: the patched copy of the sources, synthesis, the flow to GDS, the ECO stage on
 the routed database, the sign-off run and the project's checks. make resumes at the first unfinished stage. The
 detailed route peaks near 28 GB, so nothing else large should run beside it. ``python3 scripts/worst_paths.py
-build/signoff/kapok_trig_2_0/timing --run R --commit C --out F`` writes the worst paths.
+build/signoff/kapok_trig_2_1/timing --run R --commit C --out F`` writes the worst paths.
 
 The chains of releases 1.0, 1.1 and 1.2 (the 1.0 flow from rtl/ alone, ``eco/eco.mk`` with ``eco/eco.tcl``,
 ``eco/eco12.mk`` with ``eco/eco12.tcl``, ``eco/spare_plan.py``, ``eco/def_hold.py`` and
 ``eco/revision_eco.py``, and the configurations ``signoff/kapok_trig.toml``, ``signoff/kapok_trig_eco.toml`` and
 ``signoff/kapok_trig_eco12.toml``) stay in the tree outside the build and CI. ``make signoff`` at commit 071c66b
-runs them, in about 12 hours.
+runs them, in about 12 hours. Release 2.0's build (variants ``rel20`` and ``rel20_eco``, with
+``signoff/kapok_trig_2_0.toml`` and ``design_2_0.json``) differs from 2.1's only in leaving out
+``eco/release_2_1.patch``, and ``make signoff`` at commit 54b4453 runs it.
 
 .. list-table::
    :header-rows: 1
@@ -706,12 +739,12 @@ runs them, in about 12 hours.
      - what it does
    * - ``make ci``
      - everything that CI runs: the sign-off command's lock, design, bench, coverage and mutants checks of release
-       2.0 and the bench at N_INTERP = 10, beside the flow through global placement, then the early sign-off run
+       2.1 and the bench at N_INTERP = 10, beside the flow through global placement, then the early sign-off run
        on the globally placed database and the floorplan check
    * - ``make src``
-     - the patched copy of RTL, bench, model and cases in build/src (1.0 with the patches of 1.1, 1.2 and 2.0)
+     - the patched copy of RTL, bench, model and cases in build/src (1.0 with the patches of 1.1, 1.2, 2.0 and 2.1)
    * - ``make function``
-     - ``signoff run signoff/kapok_trig_2_0.toml --only lock,design,bench,coverage,mutants``
+     - ``signoff run signoff/kapok_trig_2_1.toml --only lock,design,bench,coverage,mutants``
    * - ``make bench-n10``
      - the bench's latency run at N_INTERP = 10, where a word can complete two symbols
    * - ``make place``
@@ -722,7 +755,7 @@ runs them, in about 12 hours.
      - the ECO on the routed database: threshold-flavour swaps, and repair with a detailed route where they fall
        short
    * - ``make signoff``
-     - ``make eco``, then ``signoff run signoff/kapok_trig_2_0.toml``, the own checks, the revision check, the
+     - ``make eco``, then ``signoff run signoff/kapok_trig_2_1.toml``, the own checks, the revision check, the
        simulations and the views
    * - ``make own-checks``
      - hold buffers by class, clock insertion and skew, macro clock leads, SLVT share, keep-out and utilization
@@ -742,7 +775,7 @@ runs them, in about 12 hours.
    * - ``make check-floorplan``
      - utilization, keep-out, pins, macros, layers and chains of the placed design
    * - ``make picture``
-     - the layout picture from the final database, runs/images/layout_2_0.png
+     - the layout picture from the final database, runs/images/layout_2_1.png
    * - ``make grid-estimate``
      - static drop of a trial grid (``GRID=``) on a routed database, with an earlier sign-off run's power
    * - ``make cases``
@@ -779,11 +812,11 @@ runs them, in about 12 hours.
      - the floorplan check, the own sign-off checks, the scan and four-state simulations, the hand-off views, the
        hold report, the worst paths and the layout picture
    * - eco/
-     - the patches of releases 1.1, 1.2 and 2.0 to RTL, bench and model, and the ECO chains of 1.1 and 1.2, which
-       run at commit 071c66b
+     - the patches of releases 1.1, 1.2, 2.0 and 2.1 to RTL, bench and model, and the ECO chains of 1.1 and 1.2,
+       which run at commit 071c66b
    * - signoff/
-     - the sign-off configuration of 2.0 (kapok_trig_2_0.toml), those of 1.0, 1.1 and 1.2 (kapok_trig.toml,
-       kapok_trig_eco.toml, kapok_trig_eco12.toml), the specification's limits and the pending list
+     - the sign-off configuration of 2.1 (kapok_trig_2_1.toml), those of 1.0, 1.1, 1.2 and 2.0 (kapok_trig.toml,
+       kapok_trig_eco.toml, kapok_trig_eco12.toml, kapok_trig_2_0.toml), the specification's limits and the pending list
    * - doc/
      - the specification, the interface, the design review, the integration notes and this release note
    * - runs/

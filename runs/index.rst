@@ -293,3 +293,13 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 25,375, 3,915, 3,067, 82, 7, 6, 6, 0 (router); 0 at sign-off
      - 10,160.0 (standard cells)
      - r14_release_2_0.rst
+   * - R15
+     - release 2.1 (``make eco``) from synthesis, flow at 12 threads, commit c68baad
+     - routed database; the ECO stage's detailed route stopped unconverged, no sign-off run
+     - -0.2 after the clock tree (flow's view); -0.7 at SS on the routed, extracted database (flow's view)
+     - not read
+     - +20.6 (SS), +4.8 (FF) on the routed, extracted database (flow's view)
+     - 0 (global route)
+     - 25,212, 3,782, 2,615, 58, 3, 3, 0 (router); ECO route 522, 276, then 799, 552, 1,073 when stopped
+     - 11,248.2 at synthesis
+     - r15_release_2_1.rst

@@ -11,13 +11,19 @@ six interpolators, so the highest data rate is 6 Gb/s.
 
 Release 2.0's final layout from run R14, with the flops coloured by unit.
 
-Release 2.0 is laid out again from synthesis. Its RTL is 1.0's with the changes of 1.1 and 1.2 and three
-corrections: both loop corrections of a word reach the slot phases of the same later word, a record held for its
-frame's header is written only while CTRL.event_en = 1, and trg_index comes from a symbol whose pattern TRIG_CTRL
-enables. ID reads 0x4B540300. Run R14 built it with `make signoff` on commit 575b59c. Its sign-off run gave
-SIGNOFF PASS with 28 checks passed and every project check passing, and its release run (`--release`) gave
-SIGNOFF PASS with 29. Release 2.0 is signed off. Macro timing and power figures are estimates, as the kit's SRAM
-views are typical only.
+Release 2.0 is the signed-off layout. It is laid out again from synthesis, and its RTL is 1.0's with the
+changes of 1.1 and 1.2 and three corrections: both loop corrections of a word reach the slot phases of the same
+later word, a record held for its frame's header is written only while CTRL.event_en = 1, and trg_index comes
+from a symbol whose pattern TRIG_CTRL enables. ID reads 0x4B540300. Run R14 built it with `make signoff` on
+commit 575b59c. Its sign-off run gave SIGNOFF PASS with 28 checks passed and every project check passing, and
+its release run (`--release`) gave SIGNOFF PASS with 29. Macro timing and power figures are estimates, as the
+kit's SRAM views are typical only. The table gives 2.0's figures.
+
+Release 2.0 keeps a fault of every release: a header that ends early at a K symbol or an errored symbol does not
+release a first mask hit, so the hit's record waits for the frame's end and is lost if CTRL.event_en goes to 0
+before it. Release 2.1 mends it and is what `make` now builds (ID 0x4B540400), but it is not signed off. Run R15
+took it through the flow to a clean detailed route, and the ECO stage's detailed route on that database did not
+converge, so 2.1 has no final database yet ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)).
 
 | target | specification | 2.0 | run, commit |
 |---|---|---|---|
@@ -46,7 +52,10 @@ views are typical only.
   signed off: routing and DRC spacing misses beside the new wiring, listed item by item in signoff/pending
   ([runs/r13_eco_1_2.rst](runs/r13_eco_1_2.rst)).
 - 2.0, a new layout of 1.2's RTL with three corrections ([runs/r14_release_2_0.rst](runs/r14_release_2_0.rst)).
-  It keeps 1.0's outline, pins and floorplan scripts and the revision field, and has no spare groups.
+  It keeps 1.0's outline, pins and floorplan scripts and the revision field, and has no spare groups. Signed off
+  in R14. `make signoff` at commit 54b4453 builds it (variants rel20 and rel20_eco, signoff/kapok_trig_2_0.toml).
+- 2.1, a new layout of 2.0's RTL in which a header that ends early releases the frame's first mask hit
+  ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)). Routed in R15, not signed off.
 
 The flow of 1.0 and the ECO chains of 1.1 and 1.2 (eco/eco.mk, eco/eco12.mk and the scripts they call, and the
 configurations signoff/kapok_trig.toml, kapok_trig_eco.toml and kapok_trig_eco12.toml) stay in the tree outside
@@ -57,14 +66,18 @@ weaknesses.
 
 ## Open
 
+- Release 2.1 is not signed off. In R15 the ECO stage needed five new or resized cells on the routed database
+  (setup -0.7 ps at SS and 18 slew or capacitance misses at FF in the flow's view), and its detailed route
+  stopped at 1,073 violations, with M1 and M2 spacing markers that the router did not reduce. Its sign-off run,
+  the project's checks and the views of 2.1 have not been run (signoff/pending).
 - Release 1.2 is not signed off: the DRC deck finds five 20 nm corner-to-corner misses in its sampled windows
   and the routing check 29 corner-to-corner and 6 end-of-line misses beside the ECO's new wiring, and its spares
-  reach 40.3 um, not 15 um (signoff/pending). 2.0 replaces its layout in the build.
+  reach 40.3 um, not 15 um (signoff/pending). 2.0 and then 2.1 replace its layout in the build.
 - Two mutants survive, bit 5 of one 7-bit segment of the drop counter and bit 29 of LOST_RECORDS. They need
   more drops or lost records than a bench run gives, and no register presets them.
 - The bench's twelve runs took 43 s in R14's sign-off run, beside other checks, over the 40 s aim.
-- Release 2.0 has no spare cells, so a metal-only change of it can set its revision bits but has no gates to fix
-  logic with.
+- Releases 2.0 and 2.1 have no spare cells, so a metal-only change of either can set its revision bits but has
+  no gates to fix logic with.
 
 ## Building and testing
 
@@ -73,11 +86,11 @@ OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD, 
 with its Python module and Python 3. `make picture` also needs Debian's python3-pil, and `make model` rumur.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
-coverage and mutants checks of release 2.0 and the bench at N_INTERP = 10, beside the flow through global
+coverage and mutants checks of release 2.1 and the bench at N_INTERP = 10, beside the flow through global
 placement, then the early sign-off run on the placed database and the floorplan check.
 
-`make signoff` builds release 2.0 from the committed files and runs the sign-off command, the project's checks,
-the simulations and the hand-off views on it. In R14 the flow and its ECO stage took about 3 hours at `FLOW_THREADS=12`, the
+`make signoff` builds release 2.1 from the committed files and runs the sign-off command, the project's checks,
+the simulations and the hand-off views on it. On R15's build it stops in the ECO stage's detailed route. In R14 the flow and its ECO stage took about 3 hours at `FLOW_THREADS=12`, the
 detailed route 100 minutes of it, and the sign-off run about 50 minutes. The chain resumes: the same command starts
 again at the first unfinished stage, since every stage writes its database when it ends and make skips what is
 already built. The detailed route peaks near 28 GB.
