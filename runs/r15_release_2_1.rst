@@ -132,6 +132,27 @@ new or resized cells or where the fillers were taken out. The run was stopped in
 second attempt. The markers have not been located yet: the router writes its report only at the end, so the
 next attempt must run with ``-drc_report_iter_step 1`` and look at where they stand before any change is made.
 
+The routed database before the ECO
+-----------------------------------
+
+To see how far the routed layout stands from sign-off without the ECO, ``signoff run --only
+slack,electrical,clocks`` ran on R15's ``rel21/6_final.odb`` through a scratch copy of
+``signoff/kapok_trig_2_1.toml`` whose ``files.odb`` names that database (in the build folder, not committed). No
+sign-off verdict rests on it::
+
+   FAIL  electrical   11 of 13 items passed, 261 s
+           fail slew/func/FF: 18 pins over; worst _101919_/A 0.3294 ns (at most 0.32), _101920_/A1 0.3293 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 262 s
+           fail setup/func/SS: -0.000684 ns (at least 0), u_hist.bank[3].u_bank.last_word_q[36]$_DFF_P_/QN to u_hist.bank[3].u_bank.u_mem.u_ram/wdata_in[46]; 1 of 20095 endpoints miss, by 0.000684 ns in all
+   PASS  clocks       19 of 19 items passed, 848 s
+
+Hold read +20.6 ps (SS), +13.3 ps (TT) and +5.5 ps (FF) in func, and +4.9 ps at FF in shift, 0.1 ps under the
++5 ps aim. The 18 slew misses are the loads of one net, 325 to 329 ps at FF against Liberty's 320 ps, where SS
+reads 319.2 ps at the worst of them. So the ECO has three small things to mend: that net's slew, one write-data
+pin of bank 3 by 0.7 ps, and a little hold margin at FF. The next attempt should mend the slew and the bank pin
+without a new cell where a flavour or drive change in the same footprint serves, which keeps every wire, and
+read the router's per-iteration report if a route is still needed.
+
 Not run
 -------
 

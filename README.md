@@ -69,7 +69,9 @@ weaknesses.
 - Release 2.1 is not signed off. In R15 the ECO stage needed five new or resized cells on the routed database
   (setup -0.7 ps at SS and 18 slew or capacitance misses at FF in the flow's view), and its detailed route
   stopped at 1,073 violations, with M1 and M2 spacing markers that the router did not reduce. Its sign-off run,
-  the project's checks and the views of 2.1 have not been run (signoff/pending).
+  the project's checks and the views of 2.1 have not been run (signoff/pending). The sign-off command's slack,
+  electrical and clocks checks on the routed database before the ECO found 18 loads of one net at up to 329.4 ps
+  of slew at FF (limit 320 ps) and one bank write-data pin 0.7 ps short at SS, and passed the clocks.
 - Release 1.2 is not signed off: the DRC deck finds five 20 nm corner-to-corner misses in its sampled windows
   and the routing check 29 corner-to-corner and 6 end-of-line misses beside the ECO's new wiring, and its spares
   reach 40.3 um, not 15 um (signoff/pending). 2.0 and then 2.1 replace its layout in the build.
