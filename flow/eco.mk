@@ -28,13 +28,23 @@ flow-eco: flow-final
 
 # repair and placement, then routing
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
-	rm -f $@ $(ECO_RESULTS)/6_0_eco_repair.odb $(ECO_LOGS)/6_0_eco_*.log
+	rm -f $@ $(ECO_RESULTS)/6_0_eco_repair.odb $(ECO_RESULTS)/6_0_eco_route_retry_*.odb $(ECO_LOGS)/6_0_eco_*.log
 	$(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_0_eco_repair
-	$(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_0_eco_route || { rm -f $@; exit 1; }
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-route
+
+# Up to three route attempts. An attempt that stops at a kept net without
+# access points writes a database for the next one; any other stop ends it.
+.PHONY: eco-route
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_route_retry_*.odb $(ECO_LOGS)/6_0_eco_route_*.log
+	for attempt in 1 2 3; do \
+	  $(ECO_RUN) ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && exit 0; \
+	  test -e $(ECO_RESULTS)/6_0_eco_route_retry_$$attempt.odb || break; \
+	done; rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1
 
 # final report, netlist, parasitics and GDS, then the timing after the ECO
 $(ECO_LOGS)/6_0_eco_report.log: $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
 	TMPDIR=/tmp $(FLOW_MAKE_ECO) do-6_report do-gds
 	$(ECO_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=6_0_eco_report || { rm -f $@; exit 1; }
-	@-grep -hs '^eco:' $(addprefix $(ECO_LOGS)/6_0_eco_,repair.log route.log report.log)
+	@-grep -hs '^eco:' $(ECO_LOGS)/6_0_eco_repair.log $(wildcard $(ECO_LOGS)/6_0_eco_route_*.log) $(ECO_LOGS)/6_0_eco_report.log

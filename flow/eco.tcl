@@ -227,7 +227,7 @@ proc nets_over_pins { changed skip } {
 
 proc route_arguments { } {
   set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1]
+    -verbose 1 -drc_report_iter_step 1]
   foreach {variable flag} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if { [info exists ::env($variable)] && $::env($variable) ne "" } {
       lappend arguments $flag $::env($variable)
@@ -476,16 +476,40 @@ if { $::env(ECO_STEP) eq "repair" } {
     puts "eco: the repair step kept the wiring, so nothing is routed"
     exit
   }
-  read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+  # A later attempt starts from the database that the attempt before it
+  # wrote, with the wires of the nets that stopped it removed.
+  set attempt $::env(ECO_ROUTE_ATTEMPT)
+  if { $attempt > 1 } {
+    read_db $::env(RESULTS_DIR)/6_0_eco_route_retry_[expr { $attempt - 1 }].odb
+  } else {
+    read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
+  }
   set block [ord::get_db_block]
   step_done load
 
-  # The router can stop at a pin of a kept net that has no access point
-  # (DRT-1231). That net's wires are destroyed and the route is run again.
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route {*}[route_arguments] } message] } {
-      break
+  # The tree step gives its clock nets a non-default rule of double spacing.
+  # Read back from the database, the kept wires of those nets show spacing
+  # markers at the doubled value against the rails and the pin shapes
+  # beside them, though the route that drew them ended clean, and the
+  # router cannot move them: 272 of the 276 markers of R15's ECO route. The
+  # rule is taken off the nets whose wires are kept, so that the router
+  # holds them to the kit's own spacing, which the sign-off DRC checks on
+  # every shape. A net with the rule whose wires were removed keeps it.
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
     }
+  }
+  puts "eco: route attempt $attempt: non-default rule taken off $cleared nets whose wires are kept"
+
+  # The router finds access points only for the pins of the nets that it
+  # routes. It stops (DRT-1231) when it rips up a kept net, whose pins have
+  # none. That net's wires are removed and the route starts again in a new
+  # session, since a second route in the same session counts the first
+  # one's markers again.
+  if { [catch { detailed_route {*}[route_arguments] } message] } {
     set pins [pins_without_access]
     if { ![string match *DRT-1231* $message] || $attempt >= 3 || [llength $pins] == 0 } {
       error $message
@@ -499,7 +523,8 @@ if { $::env(ECO_STEP) eq "repair" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    step_done "detailed_route attempt $attempt"
+    write_db $::env(RESULTS_DIR)/6_0_eco_route_retry_$attempt.odb
+    utl::error FLW 787 "route attempt $attempt stopped at a kept net without access points; attempt [expr { $attempt + 1 }] follows"
   }
   set violations [drt::detailed_route_num_drvs]
   step_done detailed_route
