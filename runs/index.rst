@@ -303,3 +303,15 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - 25,212, 3,782, 2,615, 58, 3, 3, 0 (router); ECO route 522, 276, then 799, 552, 1,073 when stopped
      - 11,248.2 at synthesis
      - r15_release_2_1.rst
+   * - R16
+     - release 2.1's ECO stage on R15's database with the new route step, then ``make signoff`` (``--record``),
+       sign-off at 13 threads, commit 759e604
+     - GDS; sign-off run SIGNOFF PASS (28 checks), release run SIGNOFF PASS (29); project checks ``check_clocks``
+       and the views' model check fail
+     - +6.3 (func SS, sign-off, worst flop endpoint)
+     - 0 at sign-off
+     - func +20.8 (SS), +13.4 (TT), +4.4 (FF); shift the same
+     - not run again (R15's global route)
+     - ECO route 250, 4, 3, 0 (router); 0 at sign-off
+     - 10,063.7 (standard cells)
+     - r16_release_2_1_signoff.rst

@@ -35,6 +35,24 @@ kapok_trig_2_0,setup_slack_ns,0
 kapok_trig_2_0,synth_cells,70014
 kapok_trig_2_0,timed_endpoints,40476
 kapok_trig_2_0,wire_length_um,416941
+kapok_trig_2_1,bench_decoded_mbps,6001.3
+kapok_trig_2_1,bench_drop_fraction,0.2422
+kapok_trig_2_1,bench_interpolators,6
+kapok_trig_2_1,bench_trigger_latency_cycles,12.2
+kapok_trig_2_1,cell_area_um2,10063.7
+kapok_trig_2_1,core_area_um2,23928.2
+kapok_trig_2_1,decoded_mbps_per_interpolator,1000.22
+kapok_trig_2_1,die_area_um2,24604
+kapok_trig_2_1,excepted_endpoints,1118
+kapok_trig_2_1,exceptions,22
+kapok_trig_2_1,hold_slack_ns,0.004368
+kapok_trig_2_1,max_delays_ns,1.5
+kapok_trig_2_1,period_ns,1
+kapok_trig_2_1,power_mw,86.6225
+kapok_trig_2_1,setup_slack_ns,0
+kapok_trig_2_1,synth_cells,69236
+kapok_trig_2_1,timed_endpoints,40478
+kapok_trig_2_1,wire_length_um,405787
 kapok_trig_eco,bench_decoded_mbps,6001.3
 kapok_trig_eco,bench_drop_fraction,0.2422
 kapok_trig_eco,bench_interpolators,6
