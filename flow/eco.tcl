@@ -507,8 +507,8 @@ if { $::env(ECO_STEP) eq "repair" } {
   # The router finds access points only for the pins of the nets that it
   # routes. It stops (DRT-1231) when it rips up a kept net, whose pins have
   # none. That net's wires are removed and the route starts again in a new
-  # session, since a second route in the same session counts the first
-  # one's markers again.
+  # session, since a second route in the same session reported exact
+  # multiples of the first one's markers.
   if { [catch { detailed_route {*}[route_arguments] } message] } {
     set pins [pins_without_access]
     if { ![string match *DRT-1231* $message] || $attempt >= 3 || [llength $pins] == 0 } {

@@ -23,9 +23,11 @@ their wires kept)::
 These are kept wires and access vias beside the rails and pin shapes that the main route had drawn and reported
 clean (0 violations in ``5_route_drc.rpt``). Read back from the database, the router judged them at the rule's
 doubled spacing and could not clear them. The other four markers were between the rerouted nets and their
-neighbours. R15's stop at DRT-1231 then came when the router ripped up a kept net (net10034), whose pins get no
-access points in an ECO route, and its second attempt, run in the same session, counted the first attempt's
-markers again (M1 99, 198, 297).
+neighbours. The router's pin access covered 4,993 pins, those of the nets it routes, so a kept net's pins have
+no access points. R15's route stopped at DRT-1231 when the router took up a kept net (net10034) to clear
+markers. Its second attempt ran in the same session, and its M1 counts (198, then 297) are exact multiples of
+the first attempt's 99, which suggests that the first attempt's markers were counted again. This was not
+traced further, since the change below runs each attempt in a session of its own.
 
 The change
 ----------
