@@ -1,7 +1,7 @@
 ECO_VARIANT ?= $(FLOW_VARIANT_MAIN)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/kapok_trig/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/kapok_trig/$(ECO_VARIANT)
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/config.mk \
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/eco.mk flow/config.mk \
   flow/hold_cells.tcl flow/layer_rc.tcl flow/macro_clock_buffers.tcl $(wildcard constraints/*.sdc)
 
 # The ECO is a variant of the flow that starts from the routed database and
@@ -17,6 +17,15 @@ export ECO_HOLD_MARGIN = 6
 # macro clock leads retuned outside this window, toward the 10 ps target
 export ECO_LEAD_MIN = 3
 export ECO_LEAD_MAX = 17
+# a lead over this takes a delay cell in front of its buffer; the plan's
+# window ends at 20 ps, and extraction and sign-off may differ by 1 ps
+export ECO_LEAD_DELAY_ABOVE = 19
+# Output buffers farther than this in um from their pin go beside it. The
+# views' model check reads each output's delay table at 10 fF more load
+# within 10 ps. With its buffer 86 um from its pin, axil_rdata[3]'s table
+# differed by up to 12.4 ps; at 25 um, a wire's share scaled by length is
+# about 3.6 ps.
+export ECO_PORT_BUFFER_MAX = 25
 
 .PHONY: flow-eco
 

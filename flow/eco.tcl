@@ -74,7 +74,13 @@ proc cell_masters { } {
   return $masters
 }
 
-# each signal net's pins with their cell, place and orientation
+# A cell's layout: threshold flavours of one cell share it.
+proc footprint { master_name } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+# each signal net's pins with their cell's layout, place and orientation
 proc net_pins { } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -84,7 +90,7 @@ proc net_pins { } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         {*}[$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -115,9 +121,17 @@ proc macro_lead { pin_path } {
   return [expr { [launch_mean $pin_path] - [get_property [get_pins $pin_path] arrival_max_rise] }]
 }
 
-# Routing moved some macro clock leads by up to 10 ps from the tree step's
-# estimate. A pin outside the retune window gets the buffer size that puts
-# its extracted lead nearest the target, on the functional clocks alone.
+# A macro clock pin outside the retune window is tuned on the functional
+# clocks alone, toward the target lead, on extracted wires. The buffer drives
+# a wire of up to 70 um to its macro, which a resize routes again, so an
+# estimate on the old wire does not hold for a new size. A pin that leads by
+# more than ECO_LEAD_DELAY_ABOVE keeps its buffer, in the LVT flavour of the
+# tree, and that wire, and a delay cell goes in front of the buffer, whose own
+# wires are short. A delay cell adds 15 to 21 ps, so a pin above the window
+# but not above that bound is kept as it is. A pin that leads too little gets
+# the buffer size whose lead comes nearest.
+set ::macro_delay_sizes {BUFx2 BUFx3 BUFx4f}
+
 proc retune_macro_clock_buffers { } {
   set_case_analysis 0 [get_ports scan_mode]
   set changed 0
@@ -127,6 +141,33 @@ proc retune_macro_clock_buffers { } {
     set first [[$buffer getMaster] getName]
     if { $lead >= $::env(ECO_LEAD_MIN) && $lead <= $::env(ECO_LEAD_MAX) } {
       puts [format "eco: %s leads by %.1f ps with %s, kept" $pin_path $lead $first]
+      continue
+    }
+    if { $lead > $::env(ECO_LEAD_MAX) && $lead <= $::env(ECO_LEAD_DELAY_ABOVE) } {
+      puts [format "eco: %s leads by %.1f ps with %s, kept, a delay cell would take it under the window" \
+        $pin_path $lead $first]
+      continue
+    }
+    if { $lead > $::env(ECO_LEAD_DELAY_ABOVE) } {
+      set lvt [flavour_master [$buffer getMaster] L]
+      if { $lvt ne "" } {
+        $buffer swapMaster $lvt
+      }
+      set delay [insert_macro_clock_delay $buffer]
+      set best {}
+      foreach size $::macro_delay_sizes {
+        set master_name ${size}_ASAP7_75t_L
+        $delay swapMaster [[ord::get_db] findMaster $master_name]
+        set lead_now [macro_lead $pin_path]
+        if { $best eq "" || abs($lead_now - $::macro_lead_target_ps) < [lindex $best 0] } {
+          set best [list [expr { abs($lead_now - $::macro_lead_target_ps) }] $master_name $lead_now]
+        }
+      }
+      lassign $best error master_name lead_now
+      $delay swapMaster [[ord::get_db] findMaster $master_name]
+      puts [format "eco: %s leads by %.1f ps with %s, now %.1f ps with %s behind %s %s" $pin_path $lead $first \
+        [macro_lead $pin_path] [[$buffer getMaster] getName] [$delay getName] $master_name]
+      incr changed
       continue
     }
     set best [list [expr { abs($lead - $::macro_lead_target_ps) }] $first $lead]
@@ -148,6 +189,27 @@ proc retune_macro_clock_buffers { } {
   }
   unset_case_analysis [get_ports scan_mode]
   return $changed
+}
+
+# A delay cell between a macro clock buffer and the tree net that drives it,
+# placed on the buffer for the detailed placement to legalize beside it.
+proc insert_macro_clock_delay { buffer } {
+  set block [ord::get_db_block]
+  regsub {^macro_clock_buffer_} [$buffer getName] macro_clock_delay_ name
+  set input [$buffer findITerm A]
+  set tree_net [$input getNet]
+  set master [[ord::get_db] findMaster [lindex $::macro_delay_sizes 0]_ASAP7_75t_L]
+  set delay [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $tree_net
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  lassign [$buffer getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  return $delay
 }
 
 # Kept nets whose M1 or M2 shapes or vias lie over a pin of a new or resized
@@ -336,6 +398,59 @@ proc swap_slew_drivers { } {
   return $swaps
 }
 
+# Output port buffers farther than ECO_PORT_BUFFER_MAX um (Manhattan, cell
+# centre to pin centre) from their pin. An output's timing model moves only
+# the driver's delay with the load, so the wire between the buffer and the
+# pin, whose resistance slows the driver with the load as well, has to stay
+# short for the model to hold at a load other than the block's own.
+proc far_output_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    lassign [box_centre [$inst getBBox]] cell_x cell_y
+    set distance [expr { (abs($cell_x - $pin_x) + abs($cell_y - $pin_y)) / double($dbu) }]
+    if { $distance > $::env(ECO_PORT_BUFFER_MAX) } {
+      lappend far [list $inst $bterm $distance]
+    }
+  }
+  return $far
+}
+
+# Each far output buffer goes to the core's edge beside its pin, and the
+# detailed placement that follows legalizes it there. Returns the moved
+# cells by name.
+proc move_output_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach entry [far_output_buffers] {
+    lassign $entry inst bterm distance
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height) }]
+    $inst setLocation $x $y
+    puts [format "eco: output buffer %s of %s moved from %.1f um of its pin to (%.1f, %.1f) um" [$inst getName] \
+      [$bterm getName] $distance [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    dict set moved [$inst getName] 1
+  }
+  return $moved
+}
+
 # Pins that the router finds without an access point, from its messages in
 # this step's log
 proc pins_without_access { } {
@@ -375,10 +490,12 @@ if { $::env(ECO_STEP) eq "repair" } {
   set leads_out [llength [lead_misses]]
   set setup_worst [worst_slack -max]
   set hold_worst [worst_slack -min]
+  set far_buffers [llength [far_output_buffers]]
   puts [format "eco: left after the swaps: %d slew or capacitance misses, %d macro clock leads outside 1 to 19 ps,\
- setup %.1f ps, hold %.1f ps" $slew_misses $leads_out $setup_worst $hold_worst]
+ setup %.1f ps, hold %.1f ps, %d output buffers over %s um from their pins" $slew_misses $leads_out $setup_worst \
+    $hold_worst $far_buffers $::env(ECO_PORT_BUFFER_MAX)]
   step_done flavours
-  if { $slew_misses == 0 && $leads_out == 0 && $setup_worst >= 0 && $hold_worst >= 0 } {
+  if { $slew_misses == 0 && $leads_out == 0 && $setup_worst >= 0 && $hold_worst >= 0 && $far_buffers == 0 } {
     puts "eco: no new cells are needed, and the wiring is kept"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     step_done write
@@ -403,6 +520,8 @@ if { $::env(ECO_STEP) eq "repair" } {
   # keep their extracted parasitics. Without global routes of the routed
   # nets repair_design stops at RSZ-0074, so it builds from Steiner trees.
   est::set_parasitics_src placement
+  # moved after the switch, so that their nets are estimated at the new place
+  set moved [move_output_buffers]
   repair_design -verbose
   if { [worst_slack -max] < 0 } {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
@@ -410,11 +529,12 @@ if { $::env(ECO_STEP) eq "repair" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   step_done repair
 
-  # only new and resized cells move
+  # only new, moved and resized cells move, and a change of flavour alone
+  # keeps the cell and its wiring
   set masters_after [cell_masters]
-  set changed {}
+  set changed $moved
   dict for {name master} $masters_after {
-    if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master } {
+    if { ![dict exists $masters_before $name] || [footprint [dict get $masters_before $name]] ne [footprint $master] } {
       dict set changed $name 1
     }
   }
@@ -452,8 +572,9 @@ if { $::env(ECO_STEP) eq "repair" } {
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  puts "eco: [dict size $changed] cells new or resized ($retuned macro clock buffers),\
- [dict size $rerouted] nets to route again, [dict size $crossing] of them kept nets over those cells' pins"
+  puts "eco: [dict size $changed] cells new, resized or moved ($retuned macro clock pins retuned,\
+ [dict size $moved] output buffers moved), [dict size $rerouted] nets to route again, [dict size $crossing] of them\
+ kept nets over those cells' pins"
   set added {}
   set resized {}
   dict for {name master} $masters_after {
