@@ -8,11 +8,12 @@ reads into ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT 
 shift mode, the netlist, the SPEF and the SDC of both modes. It checks every Liberty model against the block's own
 timing in the model's mode and corner.
 
-Release 2.1 is the current signed-off layout, built from synthesis with 1.0's floorplan, pin, grid and clock
+Release 2.1 is the layout that the build makes, not signed off (signoff/pending), built from synthesis with 1.0's floorplan, pin, grid and clock
 scripts and the outline of the RTL freeze, so its outline, pin places and grid are 1.0's (runs R15 and R16,
 runs/r16_release_2_1_signoff.rst). ``make signoff`` builds it and ``make views`` writes its views into
-``build/views``. Its TT and FF Liberty models give the ``axil_rdata[3]`` delay at 10 fF more load up to 12.4 ps
-short of the block's, whose output buffer stands far from its pin. Release 2.0 (run R14) is built at commit
+``build/views``. On R16's layout its TT and FF Liberty models give the ``axil_rdata[3]`` delay at 10 fF more load up to 12.4 ps
+short of the block's, whose output buffer stood far from its pin; on R17's, whose ECO moves such buffers beside
+their pins, every model is within 2.85 ps. Release 2.0 is the last signed-off layout. Release 2.0 (run R14) is built at commit
 54b4453. Releases 1.1 and 1.2 were ECOs on 1.0's and 1.1's layouts and are built at commit 071c66b. Figures below are from run R6 (release 1.0, commit
 e2aee19, runs/r6_closure.rst) unless a table names another run, so the port timing in the tables is 1.0's, and
 2.1's own is in its Liberty models and in *kapok_trig releases*, which also records the sign-off and release

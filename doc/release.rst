@@ -1,12 +1,15 @@
 kapok_trig releases
 ===================
 
-Release 2.1 of kapok_trig is signed off, as are releases 2.0, 1.0 and 1.1. Release 1.2, which adds spare cells and a
-metal-programmable revision field as an ECO on 1.1's final database, is built (run R13) but not signed off: its
-routing and DRC checks find spacing misses beside the new wiring. Release 2.0 is a new layout from synthesis of
-1.2's RTL with three corrections, and replaced the chain of ECOs in the build. Release 2.1 mends one more fault
-of the event recorder and is what the build now makes. Run R15 laid it out, and run R16 finished its ECO stage
-and signed it off, with two of the project's own checks failing.
+Releases 2.0, 1.0 and 1.1 of kapok_trig are signed off, and 2.0 (run R14, commit 54b4453) is the last signed-off
+layout. Release 2.1 is not signed off. Release 1.2, which adds spare cells and a metal-programmable revision field
+as an ECO on 1.1's final database, is built (run R13) but not signed off: its routing and DRC checks find spacing
+misses beside the new wiring. Release 2.0 is a new layout from synthesis of 1.2's RTL with three corrections, and
+replaced the chain of ECOs in the build. Release 2.1 mends one more fault of the event recorder and is what the
+build now makes. Run R15 laid it out, run R16 finished its ECO stage with SIGNOFF PASS from the sign-off command
+and two of the project's own checks failing, and run R17 laid it out again with a changed ECO stage, on which both
+checks pass and the sign-off run failed on a name clash in the netlist (runs/r17_release_2_1_eco.rst). signoff/pending
+lists the three items.
 
 Release 2.1
 -----------
@@ -115,9 +118,20 @@ simulations. Two failed:
   pin, so the wire's resistance adds delay that the table leaves out. The SS models pass, setup, hold, clock to
   output and insertion match within 0.00 ps in every model, and the LEF matches the GDS within 0.0 nm.
 
+Run R17 (commit 55b4018) built 2.1 again from synthesis, identical to R15 up to the routed database, with a
+changed ECO repair: bank 2's rclk buffer went back to BUFx12 (LVT) with its 67 um wire kept and a BUFx2 delay cell
+in front of it, and 18 output buffers over 25 um from their pins moved beside them. The ECO route converged (297,
+5, 4, 0 violations, 30 minutes). On its layout ``check_clocks`` passes (leads 3.6 to 19.7 ps, bank 2's rclk 14.0
+ps) and every views check passes (delay tables at 10 fF within 2.85 ps). Its sign-off run passed slack,
+electrical, clocks, routing, lvs and 14 other checks, and failed gatesim, equiv, rtl, structure, crossings, power
+and ir, since the delay cell and its net were both named ``macro_clock_delay_7``, which Yosys rejects; the scan
+simulation failed for the same reason in Verilator. The net is named ``macro_clock_delayed_N`` since the commit
+after 55b4018, and the ECO and ``make signoff`` have not been run again (runs/r17_release_2_1_eco.rst).
+
 Known weaknesses of 2.1:
 
-- The two failing project checks above. Each needs a cell moved or resized and its nets routed again.
+- It is not signed off: R16's layout fails the two project checks above, and R17's sign-off run failed on its
+  netlist (signoff/pending).
 - Hold at FF is +4.4 ps, 0.6 ps under the +5 ps aim.
 - The ECO route holds the kept clock wires to the kit's spacing, not to the tree's double-spacing rule, so a
   rerouted net can run at the minimum spacing beside a clock net.

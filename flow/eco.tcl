@@ -195,12 +195,13 @@ proc retune_macro_clock_buffers { } {
 # placed on the buffer for the detailed placement to legalize beside it.
 proc insert_macro_clock_delay { buffer } {
   set block [ord::get_db_block]
-  regsub {^macro_clock_buffer_} [$buffer getName] macro_clock_delay_ name
+  regsub {^macro_clock_buffer_} [$buffer getName] {} index
   set input [$buffer findITerm A]
   set tree_net [$input getNet]
   set master [[ord::get_db] findMaster [lindex $::macro_delay_sizes 0]_ASAP7_75t_L]
-  set delay [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set delay [odb::dbInst_create $block $master macro_clock_delay_$index]
+  # a net may not share an instance's name in the Verilog netlist
+  set net [odb::dbNet_create $block macro_clock_delayed_$index]
   $net setSigType CLOCK
   $input disconnect
   [$delay findITerm A] connect $tree_net

@@ -315,3 +315,15 @@ is the worst of SS and FF. runs/signoff.csv holds the main figures of the last w
      - ECO route 250, 4, 3, 0 (router); 0 at sign-off
      - 10,063.7 (standard cells)
      - r16_release_2_1_signoff.rst
+   * - R17
+     - release 2.1 from synthesis with the changed ECO repair (``make eco``, ``make signoff``), flow at 12 threads,
+       sign-off at 13, commit 55b4018
+     - GDS; ``check_clocks`` and the views' model check pass; SIGNOFF FAIL (gatesim, equiv, rtl, structure,
+       crossings, power, ir) on a cell and net of one name in the netlist
+     - 0 at the lockup latches (ECO's view); sign-off slack check passed
+     - 0 at sign-off (slack check passed)
+     - +20.8 (SS), +4.4 (FF) in the ECO's view
+     - 0 (global route)
+     - 25,212, 3,782, 2,615, 58, 3, 3, 0 (router); ECO route 297, 5, 4, 0; sign-off routing check passed
+     - 10,064 (standard cells)
+     - r17_release_2_1_eco.rst

@@ -11,14 +11,18 @@ six interpolators, so the highest data rate is 6 Gb/s.
 
 Release 2.1's final layout from run R16, with the flops coloured by unit.
 
-Release 2.1 is the signed-off layout. It is laid out again from synthesis, and its RTL is 1.0's with the
-changes of 1.1, 1.2 and 2.0 and one more correction: a header that ends early at a K symbol or an errored symbol
-releases the frame's first mask hit, so its record is written at once and no longer waits for the frame's end.
-ID reads 0x4B540400. Run R15 took it from synthesis to a clean detailed route, and run R16 routed the ECO stage's
-changes and ran `make signoff` on commit 759e604. Its sign-off run gave SIGNOFF PASS with 28 checks passed. Two
-of the project's own checks failed, listed under Open. Macro timing and power figures are estimates, as the
-kit's SRAM views are typical only. The table gives 2.1's figures
-([runs/r16_release_2_1_signoff.rst](runs/r16_release_2_1_signoff.rst)).
+Release 2.1 is not signed off. Release 2.0 (run R14, commit 54b4453) is the last signed-off layout. 2.1's RTL
+is 1.0's with the changes of 1.1, 1.2 and 2.0 and one more correction: a header that ends early at a K symbol or
+an errored symbol releases the frame's first mask hit, so its record is written at once and no longer waits for
+the frame's end. ID reads 0x4B540400. Run R15 took it from synthesis to a clean detailed route, and run R16 routed
+the ECO stage's changes and ran `make signoff` on commit 759e604: the sign-off command gave SIGNOFF PASS with 28
+checks, but two of the project's own checks failed (`check_clocks` and the views' model check). Run R17 laid 2.1
+out again with a changed ECO stage (commit 55b4018): both of those checks pass on its layout, but its sign-off run
+failed on its netlist, where the ECO gave a new cell and its net one name. The name is mended in the tree, and the
+ECO and sign-off have not been run again. signoff/pending lists the three items. Macro timing and power figures
+are estimates, as the kit's SRAM views are typical only. The table gives R16's figures, which the sign-off command
+passed ([runs/r16_release_2_1_signoff.rst](runs/r16_release_2_1_signoff.rst)); R17's are in
+[runs/r17_release_2_1_eco.rst](runs/r17_release_2_1_eco.rst).
 
 | target | specification | 2.1 | run, commit |
 |---|---|---|---|
@@ -52,9 +56,11 @@ kit's SRAM views are typical only. The table gives 2.1's figures
   end and was lost if CTRL.event_en went to 0 before it. `make signoff` at commit 54b4453 builds it (variants
   rel20 and rel20_eco, signoff/kapok_trig_2_0.toml).
 - 2.1, a new layout of 2.0's RTL in which a header that ends early releases the frame's first mask hit
-  ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)). Signed off in R16
-  ([runs/r16_release_2_1_signoff.rst](runs/r16_release_2_1_signoff.rst)). `make signoff` builds it (variants
-  rel21 and rel21_eco, signoff/kapok_trig_2_1.toml).
+  ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)). Not signed off: R16's layout (commit 759e604) gave
+  SIGNOFF PASS and failed two project checks ([runs/r16_release_2_1_signoff.rst](runs/r16_release_2_1_signoff.rst)),
+  and R17's layout (commit 55b4018) passes those checks but its sign-off run failed on a name clash in its netlist
+  ([runs/r17_release_2_1_eco.rst](runs/r17_release_2_1_eco.rst)). `make signoff` builds it (variants rel21 and
+  rel21_eco, signoff/kapok_trig_2_1.toml).
 
 The flow of 1.0 and the ECO chains of 1.1 and 1.2 (eco/eco.mk, eco/eco12.mk and the scripts they call, and the
 configurations signoff/kapok_trig.toml, kapok_trig_eco.toml and kapok_trig_eco12.toml) stay in the tree outside
@@ -65,11 +71,17 @@ weaknesses.
 
 ## Open
 
-- Two project checks of 2.1 fail in R16. `check_clocks` finds bank 2's rclk leading its launching flops by
-  26.9 ps, outside the plan's 0 to 20 ps, after the ECO resized its buffer on an estimate. The view check finds
-  the `axil_rdata[3]` delay table at 10 fF more load 10.8 to 12.4 ps faster than the block at TT and FF (10 ps
-  tolerance), since that port's output buffer was placed about 86 um of wire from its pin. Timing at both passes
-  in the sign-off run. Each needs a cell moved or resized and its nets routed again.
+- 2.1 is not signed off (signoff/pending). On R16's layout `check_clocks` finds bank 2's rclk 26.9 ps ahead of
+  its launching flops (plan 0 to 20 ps), and the views' model check finds the `axil_rdata[3]` delay table at 10 fF
+  more load up to 12.4 ps off the block (10 ps tolerance). The ECO stage now puts a delay cell in front of a macro
+  clock buffer that leads by over 19 ps, keeping its wire, and moves output buffers over 25 um from their pins
+  beside them. On R17's layout both checks pass (leads 3.6 to 19.7 ps, tables within 2.85 ps), but its sign-off
+  run failed gatesim, equiv, rtl, structure, crossings, power and ir, and the scan simulation failed, because the
+  delay cell and its output net were both named `macro_clock_delay_7`, which Yosys and Verilator reject. The net
+  is now `macro_clock_delayed_7`; the ECO (about 45 minutes) and `make signoff` have to run again. Bank 3's rclk
+  leads by 19.7 ps in R17, 0.3 ps inside the window.
+- Two macro clock buffers (bank 0's and the event SRAM's rclk) are RVT, chosen by the ECO's flavour swap, where
+  the plan gives the clock tree LVT.
 - Hold at FF is +4.4 ps in 2.1, met but 0.6 ps under the +5 ps aim.
 - Release 1.2 is not signed off: the DRC deck finds five 20 nm corner-to-corner misses in its sampled windows
   and the routing check 29 corner-to-corner and 6 end-of-line misses beside the ECO's new wiring, and its spares
